@@ -1,0 +1,239 @@
+Design review
+=============
+
+The plan's review worked concrete cases through the plan, given only the
+requirements and the plan, and reported the faults it could show. A second
+review of the plan, after the first fixes, found six more cases. Every fault is
+fixed in the specification unless the table gives the reason for none. A test
+named "bench run test=NAME" is a run of the top-level testbench.
+
+Findings of the plan's review
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - Bank 0 offers full entry B. The fill of older partial entry A merges and A
+       replaces B as candidate between offer and grant, so the scheduler writes
+       B's row with A's data and A's address. Variants: the RMW flag changes
+       before the grant, two grants to one bank two cycles apart, a merge into
+       an entry whose drain reads the same SRAM row.
+     - serious
+     - Candidates are frozen from the cycle they leave the partition until
+       granted, and nothing merges into them. The grant applies to what is on
+       the port. The RTL asserts that SRAM ports A and B never address one row
+       in one cycle.
+     - bench run test=grants, test=twobank, the assertion in every run
+   * - 2
+     - Read R of burst X waits, then write W of X allocates E. E waited for R
+       and R for E, and the in-order read queue stopped. A related case (beat 0
+       of X, read of X, beat 1 of X) let beat 1 merge and be returned by the
+       earlier read.
+     - serious
+     - All order is host acceptance order. A read waits only for the youngest
+       entry of its burst at its lookup, a write only for the youngest unissued
+       read at its allocation, and no write merges into an entry allocated
+       before a read of its burst.
+     - bench run test=ordering
+   * - 3
+     - Partial write W1 (E1), read, partial write W2 (E2) of one burst. E2's RMW
+       read is issued before E1's write, and E2's fill overwrites W1's bytes
+       with old data and valid check bits.
+     - serious
+     - An entry is offered for RMW or writing only when every older entry of
+       its burst has been write-granted.
+     - bench run test=ordering
+   * - 4
+     - With correction disabled, an RMW fill word with one flipped bit in a byte
+       the host does not write is re-encoded at drain, and every later read of
+       the burst is clean with a wrong byte.
+     - serious
+     - Fill data is always corrected. Correction enable applies to host read
+       data only.
+     - bench run test=rmw
+   * - 5
+     - The host writes a whole beat of a never-written burst. The RMW read
+       returns random data, and words 0 and 1 are poisoned although every byte
+       came from the host.
+     - serious
+     - A word is poisoned only if at least one of its bytes comes from the fill
+       and its fill word is uncorrectable or an address fault.
+     - bench run test=rmw
+   * - 6
+     - A read is granted, a reset clears the issue-order queue, and the read's
+       data arrives afterwards. It pops an empty queue, and later reads are
+       checked against the wrong address. A write grant for a pre-reset
+       candidate makes the DRAM write a burst with no entry behind it.
+     - serious
+     - Read data with no read waiting is discarded and counted, a grant with
+       nothing to grant is ignored and counted, and a write grant without a
+       candidate drives a poison burst. The fixed quiet window of the plan was
+       replaced by the ``sch_idle`` gate (second review, case 3).
+     - bench run test=reset, test=grants
+   * - 7
+     - Return-buffer port B drove ``host_rsp_data`` over 1.3 to 1.5 mm with no
+       capture register. B_CLK to B_DOUT with 5% OCV, the wire, two muxes and
+       the setup left +0.24 to -0.01 ns before skew.
+     - serious
+     - Every SRAM output is captured in its pin channel, and the return-buffer
+       SRAMs sit in the southern half of the spine.
+     - the return buffer's port B path in the placed timing report
+   * - 8
+     - The partition outline was fixed before the depth. Depths 24 and 48 give
+       about 50% and 56% utilization against the 52% that sizes the core.
+     - serious
+     - Trial synthesis at depth 32, depth chosen within 24 to 48, and only that
+       netlist sizes the core and the die. Reading the depth choice as logic
+       added to reach a size was not accepted, because the specification allows
+       depths of 24 to 48 and every entry serves the buffer.
+     - the trial synthesis record in runs/
+   * - 9
+     - The folding option is changed with data in the DRAM, and every word
+       written earlier reads back as an address fault.
+     - minor
+     - Folding can be written after reset until the first write beat, and is
+       then locked until the next reset.
+     - bench run test=config
+   * - 10
+     - Two flipped check bits, or some pairs of data bits, give a weight-2
+       syndrome equal to an address column, which names an address bit that is
+       not wrong.
+     - minor
+     - None possible with eight check bits. The specification states it, and
+       address faults get the same status as uncorrectable words.
+     - bench run test=faults
+   * - 11
+     - A fill and a host write beat to one partition need SRAM port A in the
+       same cycle, and the host path cannot be stopped at once.
+     - minor
+     - A request queue in the partition with credits to the top. Fills have
+       priority on port A.
+     - bench run test=rmw, test=random
+   * - 12
+     - The encoder folds bank[1:0], which differs between the four placements
+       of one partition.
+     - minor
+     - The tag holds the full bank from the request, and the top drives a
+       separate fill valid and grant to each partition, so no identity pins are
+       needed.
+     - bench run test=smoke, test=faults
+   * - 13
+     - A synchronous reset does not reach a control register whose clock is
+       gated off.
+     - minor
+     - Only data registers are clock-gated. Valid bits, state, age and pointers
+       are not.
+     - bench run test=reset, the four-state simulation after reset
+   * - 14
+     - A poisoned word with one flipped bit can look single-bit and be
+       corrected wrongly, because every even pattern lies one flip from some
+       pair of columns.
+     - minor
+     - None possible. The specification gives the pattern and the code table
+       lists the flips that alias it.
+     - the code model's self-test, bench run test=rmw
+   * - 15
+     - If ``host_rsp_ready`` must pass a register before use, the response port
+       either repeats a beat or halves its rate.
+     - minor
+     - A ready input may drive the enables of its own port's output registers.
+     - bench run test=workload (read rate), test=link
+   * - 16
+     - A read grant in the cycle the scheduler takes the read had no defined
+       meaning.
+     - minor
+     - A read taken in the same cycle counts before the grant.
+     - bench run test=grants, test=random
+   * - 17
+     - The named top flop groups come to 5,700 to 6,300 flops, so four top
+       chains would be 60 to 80% longer than the partition chains.
+     - minor
+     - The plan counts about 6,000 top flops, and chains are balanced to about
+       1,000 flops, six at the top and 22 in all.
+     - the scan shift simulation through every chain
+   * - 18
+     - The link stages sit about 1.5 mm from their pins, and about 2 ns of
+       clock latency was charged against the east output budget.
+     - minor
+     - Not changed. Port budgets count from the mean clock arrival at the
+       registers, so the distance costs only wire delay, about 0.5 ns of the
+       3.2 to 3.55 ns left.
+     - bench run test=link, the link port paths in the flat timing report
+   * - 19
+     - Shifting through a reset register that drives RESET_B would clear a
+       partition in mid-shift.
+     - minor
+     - Reset is synchronous, and the flops' asynchronous reset pins are tied
+       inactive.
+     - the scan shift simulation through every chain
+
+Cases of the second review
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - S1
+     - With one set of address columns shared by all words, 27 columns in an
+       8-bit space are dependent. A read from a row that differs in a few bits
+       whose columns sum to zero gives a zero syndrome in every word and
+       returns wrong data as clean.
+     - serious
+     - Each word has its own 27 address columns, chosen so that the stacked
+       burst-address columns of the four words have rank 25. Every wrong burst
+       address shows in at least one word.
+     - bench run test=faults, the code model's self-test
+   * - S2
+     - Write W of burst X waits in the partition's request queue behind a fill.
+       A read of X taken next is looked up at once, finds no entry and is
+       issued before W's entry exists, so it returns old data.
+     - serious
+     - Write beats and read lookups pass through one in-order request queue
+       per partition.
+     - bench run test=ordering
+   * - S3
+     - The PHY returns data of a pre-reset read after the fixed quiet window of
+       64 cycles, when a new read has been issued, and the stray data is taken
+       as the new read's.
+     - serious
+     - The ``sch_idle`` input. After reset nothing is offered until the
+       scheduler reports that it holds no command and the PHY owes no data.
+     - bench run test=reset
+   * - S4
+     - A write granted just before reset left the DFI without data while the
+       DRAM wrote the burst, and a grant during reset encoded poison for a
+       cleared address rather than the one the scheduler wrote.
+     - serious
+     - The grant capture, the drain pipeline and the candidates' address
+       fields are not reset. A granted drain completes, and a poison burst uses
+       the address held on the port.
+     - bench run test=reset
+   * - S5
+     - A read with address bits 31:30 set got no response, so the host waited
+       for its tag and the response order had a hole.
+     - serious
+     - A rejected read returns two beats of zero data with status 11 in its
+       place in the response order.
+     - bench run test=config
+   * - S6
+     - Writes alternate between two banks. With one candidate per bank the
+       replacement after a grant reaches the port later than the bank's next
+       slot, and the write stream stays below 2.13 GB/s.
+     - serious
+     - Two frozen candidates per bank at the top, and the grant pin loads the
+       candidate port register, so the second is on the port in the next
+       cycle.
+     - bench run test=twobank, test=workload
