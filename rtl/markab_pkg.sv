@@ -9,10 +9,11 @@ package markab_pkg;
   parameter int READ_RING_BITS       = 6;   // read sequence count per partition, modulo 64
   parameter int ISSUE_QUEUE_DEPTH    = 32;  // read-type commands issued and not yet returned
   parameter int RETURN_BUFFER_BURSTS = 128;
+  parameter int RETURN_SLOT_BITS     = 7;   // return-buffer slot number
 
   // SCAN
-  parameter int PARTITION_SCAN_CHAINS = 4;
-  parameter int TOP_SCAN_CHAINS       = 6;
+  parameter int PARTITION_SCAN_CHAINS = 6;
+  parameter int TOP_SCAN_CHAINS       = 8;
   parameter int SCAN_CHAINS           = TOP_SCAN_CHAINS + 4 * PARTITION_SCAN_CHAINS;
 
   // BURST ADDRESS
