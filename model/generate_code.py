@@ -20,7 +20,7 @@ FOLDED_BITS = BEAT_BITS + BURST_BITS
 SEED = 0x6D61726B61622D31
 SEARCH_LIMIT = 1000
 
-# Field names of the folded address, by bit.
+# FOLDED ADDRESS FIELDS
 FOLDED_NAMES = (
     ["beat[0]", "beat[1]"]
     + [f"column[{bit}]" for bit in range(6)]
@@ -125,7 +125,7 @@ def aliasing_flips(columns, poison):
 
 
 def choose_poison(columns):
-    # Least aliasing flips first, then the smallest pattern.
+    # fewest aliasing flips, then smallest value
     candidates = [value for value in range(1 << CHECK_BITS) if weight(value) == 4]
     return min(candidates, key=lambda value: (len(aliasing_flips(columns, value)), value))
 
@@ -352,6 +352,8 @@ def table_text(code):
         f"words of a burst the 25 burst-address columns, stacked into a {WORDS * CHECK_BITS} x {BURST_BITS} matrix,",
         f"have rank {BURST_BITS} over GF(2), so every wrong burst address gives a non-zero syndrome",
         f"in at least one word. The generator found these sets at search attempt {code.attempt}.",
+        "An address bit is named by its folded index, so burst-address bit j is named as",
+        "j + 2 in the error log.",
         "",
         ".. list-table::",
         "   :header-rows: 1",
