@@ -1,0 +1,82 @@
+set build $::env(BUILD)
+file mkdir $build/reports
+set flow [file dirname [file dirname [file normalize [info script]]]]
+set_thread_count $::env(THREADS)
+
+# PLATFORM
+# The cells' views are the open flow's copies of the kit's, which sign-off reads too.
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set tech_lef $platform/lef/sg13g2_tech.lef
+set cell_lef $platform/lef/sg13g2_stdcell.lef
+set sram_master RM_IHPSG13_2P_256x32_c2_bm_bist
+set sram_views $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set sram_lef $sram_views/lef/$sram_master.lef
+
+# The SRAM's fast view is characterized at -55 C, the cells' at -40 C.
+set cell_corner {slow slow_1p08V_125C typical typ_1p20V_25C fast fast_1p32V_m40C}
+set sram_corner {slow slow_1p08V_125C typical typ_1p20V_25C fast fast_1p32V_m55C}
+
+# Reads the technology, cells, SRAM and any hardened blocks, and the Liberty of one corner.
+proc read_views {corner {blocks {}}} {
+    read_lef $::tech_lef
+    read_lef $::cell_lef
+    read_lef $::sram_lef
+    foreach block $blocks { read_lef $::env(BLOCK_VIEWS)/$block.lef }
+    read_liberty $::platform/lib/sg13g2_stdcell_[dict get $::cell_corner $corner].lib
+    read_liberty $::sram_views/lib/${::sram_master}_[dict get $::sram_corner $corner].lib
+    foreach block $blocks { read_liberty $::env(BLOCK_VIEWS)/${block}_$corner.lib }
+    set_dont_use $::env(DONT_USE)
+}
+
+# Reads one stage's database, after read_views.
+proc load_stage {stage} {
+    read_db $::build/$stage.odb
+}
+
+proc save_stage {stage} {
+    write_db $::build/$stage.odb.part
+    file rename -force $::build/$stage.odb.part $::build/$stage.odb
+}
+
+# Reads an SDC in which every pattern of every query must find something, so that a
+# constraint that matches nothing stops the flow instead of passing with a warning.
+proc read_constraints {file} {
+    set queries {get_ports get_pins get_cells get_nets get_clocks}
+    foreach query $queries {
+        rename ::$query ::loose_$query
+        proc ::$query {args} [string map [list QUERY $query] {
+            set options [lrange $args 0 end-1]
+            set patterns [lindex $args end]
+            set bare [expr {[lindex $args end-1] eq "-filter" || [string match -* $patterns]}]
+            if {"-quiet" ni $args && "-of_objects" ni $options && !$bare} {
+                foreach pattern $patterns {
+                    if {![llength [::loose_QUERY -quiet {*}$options $pattern]]} {
+                        error "QUERY $pattern matches nothing"
+                    }
+                }
+            }
+            return [::loose_QUERY {*}$args]
+        }]
+    }
+    set failed [catch {read_sdc $file} message options]
+    foreach query $queries {
+        rename ::$query {}
+        rename ::loose_$query ::$query
+    }
+    if {$failed} { return -options $options "$file: $message" }
+}
+
+# Wire values of the platform, for parasitics estimated before routing.
+proc set_wire_values {} {
+    source $::platform/setRC.tcl
+}
+
+# Tracks on the cells' grid: 0.48 um across and 0.42 um along the rows up to Metal5,
+# which the layers' own pitches miss.
+proc make_platform_tracks {} {
+    foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+        make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+    }
+    make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+    make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+}

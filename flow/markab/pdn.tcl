@@ -1,0 +1,44 @@
+source [file dirname [info script]]/../lib/setup.tcl
+source $flow/lib/checks.tcl
+source $flow/markab/settings.tcl
+
+read_views slow write_buffer
+load_stage 3_scan
+read_constraints $flow/markab/func.sdc
+
+# SUPPLY NETS
+# The SRAM's periphery (VDD!) and array (VDDARRAY!) share the core supply, as do the partitions.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VDD -pin_pattern {^VDD!$} -power
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$} -power
+add_global_connection -net VSS -pin_pattern {^VSS!$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+# Rails and TopMetal1 straps serve the spine and the channels. TopMetal2 straps cross the
+# whole die and are the top level's supply pins.
+define_pdn_grid -name core -voltage_domains CORE -pins $grid_pin_layer
+add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer TopMetal1 {*}$topmetal1_strap
+add_pdn_stripe -grid core -layer TopMetal2 {*}$topmetal2_strap
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
+
+# PARTITIONS
+# The partitions' TopMetal1 straps are their supply pins, joined where TopMetal2 crosses.
+define_pdn_grid -name partition -macro -cells write_buffer -grid_over_pg_pins
+add_pdn_connect -grid partition -layers {TopMetal1 TopMetal2}
+
+# SRAM GRID
+# Metal5 straps cross the SRAMs' Metal4 supply pins and join the TopMetal1 straps above.
+define_pdn_grid -name sram -macro -cells $sram_master -grid_over_boundary
+add_pdn_stripe -grid sram -layer Metal5 {*}$sram_metal5_strap
+add_pdn_connect -grid sram -layers {Metal4 Metal5}
+add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
+
+pdngen
+check_supplies $build/reports/4_grid_supplies.rpt $supply_nets
+
+save_stage 4_grid

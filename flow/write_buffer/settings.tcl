@@ -1,0 +1,48 @@
+# FLOORPLAN
+set utilization 0.52
+set aspect 1.5
+# Placement's repairs added about 3% to the cell area of the netlist on recent runs.
+set placement_growth 1.03
+set core_margin {4.8 3.78}
+set sram_channel 70.0
+set sram_halo 6.0
+set macro_orientations {R0 MX}
+
+# PINS
+set pin_edge east
+set pin_layers {Metal3 Metal5}
+set pin_corner 20.0
+set pin_groups {
+    {drain_valid drain_data* drain_ecc*}
+    {fill_valid fill_half fill_entry* fill_data* fill_bad*}
+    {cand_* gnt_*}
+    {req_valid req_read req_burst* req_credit rd_clear_count* rd_issue}
+    {req_half req_wdata* req_be*}
+    {cfg_* rst_n reset_done}
+    {scan_en scan_in* scan_out*}
+}
+
+# ROUTING
+set signal_layers Metal2-Metal5
+set top_signal_layer Metal5
+
+# GRID
+set supply_nets {VDD VSS}
+set grid_pin_layer TopMetal1
+set rail_width 0.44
+set topmetal1_strap {-width 4.0 -spacing 4.0 -pitch 80.0 -offset 20.0}
+# The offset keeps every SRAM strap clear of the ends of the SRAM's supply pins in both
+# orientations, since a pin that a strap covers only in part gets no via.
+set sram_metal5_strap {-width 2.0 -spacing 2.0 -pitch 20.0 -offset 8.0}
+
+# SCAN
+set scan_twins {
+    sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+
+# PLACEMENT
+set tie_fanout 8
+set placement_density 0.60

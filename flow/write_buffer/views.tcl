@@ -1,0 +1,45 @@
+source [file dirname [info script]]/../lib/setup.tcl
+
+set corner $::env(CORNER)
+read_views $corner
+load_stage 5_place
+
+# The timing views leave out the port drivers, since the model would count a driver into
+# every arc, and the parent's own cells drive these pins.
+file mkdir $build/views
+set channel [open $flow/write_buffer/func.sdc]
+set lines [lsearch -all -inline -not [split [read $channel] \n] {set_driving_cell *}]
+close $channel
+set sdc $build/views/func_without_drivers.sdc
+set channel [open $sdc w]
+puts $channel [join $lines \n]
+close $channel
+
+read_constraints $sdc
+set_wire_values
+estimate_parasitics -placement
+write_timing_model -library_name write_buffer_$corner -cell_name write_buffer $build/views/write_buffer_$corner.lib
+
+# The abstract blocks Metal1 to Metal5 over the whole partition. TopMetal1 holds only the
+# supply straps, which are pins, so its blockage is dropped and the parent may route there
+# between them.
+if {$corner eq "slow"} {
+    set lef $build/views/write_buffer.lef
+    write_abstract_lef -bloat_occupied_layers $lef
+    set channel [open $lef]
+    set lines [split [read $channel] \n]
+    close $channel
+    set kept {}
+    set blockage 0
+    set skip 0
+    foreach line $lines {
+        if {[regexp {^\s+OBS\s*$} $line]} { set blockage 1 }
+        if {[regexp {^\s+END\s*$} $line]} { set blockage 0 }
+        if {[regexp {^\s+LAYER (\S+) ;} $line -> layer]} { set skip [expr {$blockage && $layer eq "TopMetal1"}] }
+        if {!$blockage} { set skip 0 }
+        if {!$skip} { lappend kept $line }
+    }
+    set channel [open $lef w]
+    puts -nonewline $channel [join $kept \n]
+    close $channel
+}
