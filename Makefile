@@ -169,3 +169,10 @@ ci-layout: place-write_buffer check-floorplan check-floorplan-fails equiv-write_
 	equiv-write_buffer synth-markab floorplan-markab place-markab picture-write_buffer \
 	picture-markab check-floorplan check-floorplan-markab check-floorplan-fails early-write_buffer \
 	early-markab ci-layout
+
+# PROJECT TESTS
+# The README's test command. Each step's log is in build/ci/.
+ci:
+	THREADS=$(THREADS) scripts/ci.sh
+
+.PHONY: ci
