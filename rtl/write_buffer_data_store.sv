@@ -103,6 +103,6 @@ module write_buffer_data_store
   end
 
   // CHECKS
-  ports_apart : assert property (@(posedge clk) disable iff (reset) !(port_a_enable && read_enable && port_a_row == read_row));
+  ports_apart : assert property (@(posedge clk) disable iff (reset !== 1'b0) !(port_a_enable && read_enable && port_a_row == read_row));
 
 endmodule

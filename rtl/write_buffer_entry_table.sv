@@ -261,6 +261,6 @@ module write_buffer_entry_table
   assign nearly_full = used > (INDEX_BITS + 1)'(DEPTH - 4);
 
   // CHECKS
-  grant_offered : assert property (@(posedge clk) disable iff (reset) grant_valid |-> (valid[grant_entry] && offered[grant_entry]));
+  grant_offered : assert property (@(posedge clk) disable iff (reset !== 1'b0) grant_valid |-> (valid[grant_entry] && offered[grant_entry]));
 
 endmodule
