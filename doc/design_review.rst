@@ -89,11 +89,12 @@ Findings of the plan's review
      - The partition outline was fixed before the depth. Depths 24 and 48 give
        about 50% and 56% utilization against the 52% that sizes the core.
      - serious
-     - Trial synthesis at depth 32, depth chosen within 24 to 48, and only that
-       netlist sizes the core and the die. Reading the depth choice as logic
-       added to reach a size was not accepted, because the specification allows
-       depths of 24 to 48 and every entry serves the buffer.
-     - the trial synthesis record in runs/
+     - Synthesis at depth 32, depth chosen within 24 to 48, and only that
+       netlist sizes the core and the die. Depth 32 came nearest the estimate
+       and was kept. Reading the depth choice as logic added to reach a size
+       was not accepted, because the specification allows depths of 24 to 48
+       and every entry serves the buffer.
+     - the trial synthesis run record
    * - 9
      - The folding option is changed with data in the DRAM, and every word
        written earlier reads back as an address fault.
@@ -114,7 +115,8 @@ Findings of the plan's review
        same cycle, and the host path cannot be stopped at once.
      - minor
      - A request queue in the partition with credits to the top. Fills have
-       priority on port A.
+       priority on port A, and a write beat waits in the queue while a fill is
+       in the fill input register.
      - bench run test=rmw, test=random
    * - 12
      - The encoder folds bank[1:0], which differs between the four placements
@@ -155,8 +157,9 @@ Findings of the plan's review
      - The named top flop groups come to 5,700 to 6,300 flops, so four top
        chains would be 60 to 80% longer than the partition chains.
      - minor
-     - The plan counts about 6,000 top flops, and chains are balanced to about
-       1,000 flops, six at the top and 22 in all.
+     - Chains are balanced to about 1,000 flops. With the RTL's 8,453 top
+       flops and 5,861 per partition that gives eight chains at the top and six
+       per partition, 32 in all.
      - the scan shift simulation through every chain
    * - 18
      - The link stages sit about 1.5 mm from their pins, and about 2 ns of

@@ -21,8 +21,8 @@ edge n. A transfer on a valid/ready port happens in every cycle in which valid
 and ready are both high.
 
 Every input ends at a register next to its pin and every output starts at one,
-so no output depends on an input of the same cycle. A ready input may drive the
-enables of its own port's output registers.
+so no output depends on an input of the same cycle. A ready or grant input may
+drive the enables of its own port's output registers.
 
 Top-level ports
 ---------------
@@ -122,13 +122,13 @@ Name                   Width  Dir  Edge          Budget  Meaning
 clk                    1      in   north centre          the only clock
 rst_n                  1      in   south         3.4 ns  reset, active low, synchronous
 scan_en                1      in   south         3.4 ns  scan shift enable, also test enable of the clock gates
-scan_in                22     in   south         3.4 ns  chain inputs
-scan_out               22     out  south         3.4 ns  chain outputs
+scan_in                32     in   south         3.4 ns  chain inputs
+scan_out               32     out  south         3.4 ns  chain outputs
 =====================  =====  ===  ============  ======  ======================================
 
-Chains 0 to 5 are the top's and chains 6+4p to 9+4p are those of partition p.
-In the RTL the scan outputs are driven low, because the chains are stitched
-by the flow.
+Chains 0 to 7 are the top's, and chains 8+6p to 13+6p are those of partition
+p. In the RTL the scan outputs are driven low, because the flow stitches the
+chains.
 
 Host requests
 -------------
@@ -147,16 +147,22 @@ Op  Name                  Effect
 11  configuration read    one response beat with the register in ``data[31:0]``
 ==  ====================  ==========================================================
 
-A write beat with ``be`` zero is taken and changes nothing. A write beat or
-read with addr[31:30] not zero is rejected. It is not forwarded, it is counted
-in COUNT_REJECTED and it is logged with class 4. A rejected write changes
-nothing. A rejected read still gets its two beats (below). Configuration
-operations ignore addr[31:8] and are never rejected.
+A write beat with ``be`` zero is taken and is not forwarded to the write
+buffer, so it changes no data. A write beat or read with addr[31:30] not zero
+is rejected. It is not forwarded, it is counted in COUNT_REJECTED and it is
+logged with class 4. A rejected read still gets its two beats (below). Both
+kinds of write beat, with zero enables or rejected, still lock CONTROL[1].
+Configuration operations ignore addr[31:8] and are never rejected.
 
 The host sees one ordering rule. A read returns the bytes of every write beat
 taken before it and of none taken after it, in the order in which the port took
 them. Bytes that no write beat has set since the DRAM was powered hold what the
 DRAM holds, because the block does not initialize the DRAM.
+
+A configuration read holds every later request at the intake until its
+response beat has been taken. The port takes at most two more requests in that
+time and then holds ``host_req_ready`` low. Note that a configuration read
+whose beat the host does not take therefore stops the request port.
 
 Host responses
 --------------
@@ -214,24 +220,32 @@ Index  Name                 Bits    Acc   Reset  Meaning
 16-31  LOG                  [31:0]  ro    0      record k in index 16+2k (low word) and 17+2k (high word)
 =====  ===================  ======  ====  =====  =================================================
 
-Counters saturate at 0xFFFF.
+Counters saturate at 0xFFFF. COUNT_CORRECTED counts single-bit words whether
+or not correction is enabled.
 
-CONTROL[1] can be written until the port takes the first write beat (op 00,
-rejected or not) after reset. From then on writes to that bit are ignored until
-the next reset, because data already written under one setting reads back as
-address faults under the other. CONTROL[0] can be written at any time. It
-applies to every read taken after the configuration write. Reads taken before
-it and not yet answered may use either value. Fill data for a read-modify-write
-is always corrected, whatever CONTROL[0] says.
+CONTROL[1] can be written until the port takes the first write beat after
+reset, whatever its byte enables and whether or not it is rejected. From then
+on writes to that bit are ignored until the next reset, because data already
+written under one setting reads back as address faults under the other.
+CONTROL[0] can be written at any time. Both bits are applied to read data when
+it is decoded, so a read taken after the configuration write uses the new
+value, and a read taken before it and not yet answered may use either value.
+Fill data for a read-modify-write is always corrected, whatever CONTROL[0]
+says.
 
 INJECT is applied to word 0 of the next burst driven on the DFI write port
 after the write takes effect, poison bursts included, and then clears. It
-reads back as the mask still pending. A testbench that needs a definite target writes INJECT while no write
-grant is in flight (every granted burst has been driven on the DFI).
+reads back as the mask still pending. A testbench that needs a definite target
+writes INJECT while no write grant is in flight (every granted burst has been
+driven on the DFI).
 
-FLUSH_DELAY counts cycles in which the entry receives no host write. The
-resolution of the timer is left to the partition, so no test depends on the
-exact cycle of a flush. A value of 0 makes partial entries eligible at once.
+FLUSH_DELAY counts cycles in which a partial entry receives no host write. The
+entry becomes eligible for its read-modify-write between 3Q+1 and 4Q cycles
+after its last host write reached the write buffer, with Q = ceil(FLUSH_DELAY /
+4), and at once for a value of 0. The candidate reaches the scheduler port a
+few cycles later, so no test depends on the exact cycle of a flush. An entry
+whose timer runs across a change of the value expires between the lower bound
+of the smaller value and the upper bound of the larger.
 
 Error log
 ~~~~~~~~~
@@ -251,7 +265,7 @@ low        [26:25]  word 0 to 3 (0 for a rejection)
 low        [29:27]  class: 1 single-bit, 2 uncorrectable, 3 address fault, 4 rejected
 low        [30]     1 for a fill word, 0 for a host read word or a rejection
 high       [7:0]    syndrome (0 for a rejection)
-high       [12:8]   folded address bit named by an address fault, else 0
+high       [12:8]   folded address bit named by an address fault (0 to 26), else 0
 =========  =======  ================================================================
 
 The class of a word follows its syndrome and does not depend on CONTROL[0]. The
@@ -266,10 +280,10 @@ contains the effects of every request taken before it (the words of every
 earlier host read, earlier rejections and configuration writes) and of no
 request taken after it. Fills, discarded DFI cycles and ignored grants are not
 ordered against host requests, so a count that includes them is exact only
-when the scheduler and the PHY have been quiet since the event. The port may
-hold ``host_req_ready`` low while a configuration read waits.
+when the scheduler and the PHY have been quiet since the event.
 
-A configuration write takes effect before the next request taken by the port.
+A configuration write takes effect before the next request taken by the port,
+except as given above for FLUSH_DELAY.
 
 Scheduler port
 --------------
@@ -288,7 +302,7 @@ undefined.
 
 A grant in cycle G (``sch_wgnt_valid`` with bank b) applies to the candidate on
 the port in cycle G. It is taken when ``sch_wr_valid[b]`` is high and
-``sch_wgnt_rmw`` equals ``sch_wr_rmw[b]``. The grant pin loads the port
+``sch_wgnt_rmw`` equals ``sch_wr_rmw[b]``. The grant pins load the port
 register, so in cycle G+1 ``sch_wr_valid[b]`` either shows the next candidate
 of bank b or is low. The block holds at most two candidates per bank, the one
 on the port and one behind it.
@@ -318,11 +332,13 @@ Read requests and grants
 
 Reads are offered on ``sch_rd_*`` in the order in which the host port took
 them. A read stays on the port unchanged until ``sch_rd_ready`` is high, and an
-offered read is never withdrawn. ``sch_rgnt_valid`` issues the oldest read that
-the scheduler has taken and not yet issued. A read taken in the same cycle
-counts before the grant, so a read can be granted in the cycle it is taken. A
-read grant with no such read is counted and its DFI read data is discarded and
-counted.
+offered read is never withdrawn. After a read is taken, ``sch_rd_valid`` is low
+for at least one cycle, so the port offers at most one read every two cycles.
+
+``sch_rgnt_valid`` issues the oldest read that the scheduler has taken and not
+yet issued. A read taken in the same cycle counts before the grant, so a read
+can be granted in the cycle it is taken. A read grant with no such read is
+counted, and its DFI read data is discarded and counted.
 
 Rules the block assumes
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -341,12 +357,16 @@ keep them outside the runs that break one on purpose.
 * At most one read-type command per cycle (``sch_rgnt_valid``, or
   ``sch_wgnt_valid`` with ``sch_wgnt_rmw`` = 1). Any other mix is allowed,
   back-to-back grants to one bank included.
+* At most 32 read-type commands, taken or not, are issued and still wait for
+  the second DFI cycle of their data.
 * Every candidate is granted, and every offered read is taken and granted,
   after a finite time.
 * The PHY returns the data of every read-type command exactly once, in issue
   order. A burst is two cycles with both ``dfi_rddata_valid_w0`` and
   ``dfi_rddata_valid_w1`` high, words 0 and 1 first. The two cycles may be
-  separated by idle cycles. The latency is free.
+  separated by idle cycles.
+* The first DFI cycle of a read-type command granted in cycle G comes no
+  earlier than cycle G+3. There is no upper limit.
 * ``sch_idle`` is high only when the scheduler holds no taken command or
   candidate that it means to grant and the PHY has returned the data of every
   issued read-type command.
@@ -390,22 +410,20 @@ Reset
 ``rst_n`` is synchronous and is registered at its pin. Let E be the first
 cycle in which it is low and R the first cycle in which it is high again.
 
-* From cycle E+2 until R the block shows its reset values:
-  ``host_req_ready``, ``host_rsp_valid``, ``sch_wr_valid``, ``sch_rd_valid``,
-  ``link_in_ready`` and ``link_out_valid`` are low.
+* From cycle E+2 ``host_req_ready``, ``host_rsp_valid``, ``sch_wr_valid``,
+  ``sch_rd_valid``, ``link_in_ready`` and ``link_out_valid`` are low.
 * Reset drops every buffered write, queued read and pending response, the
   configuration, the counters, the error log and the crossing-bus contents.
   Requests that the port took before E+2 belong to the dropped traffic.
 * A write granted in cycle E-1 or earlier still drives its burst with its data
-  in G+7 and G+8. A write grant in cycle E or E+1 drives either its data or a
-  poison burst. A write grant from E+2 until the first candidate after reset
-  finds no candidate and drives a poison burst for the address fields held on
-  the port, as above. So the DRAM
-  content of a burst that had writes in the block at reset is its old content,
-  the data of a drained entry or poison, and a testbench must write such a
-  burst in full before checking it again.
-* ``host_req_ready`` and ``link_in_ready`` stay low until every partition has
-  left reset, and rise no later than cycle R+8.
+  in G+7 and G+8. A write grant in cycle E or E+1 drives a burst in G+7 and
+  G+8 whose content is not specified. A write grant from E+2 until the first
+  candidate after reset finds no candidate and drives a poison burst for the
+  address fields held on the port, as above. So the DRAM content of a burst
+  that had writes in the block at reset is its old content, the data of a
+  drained entry or poison, and a testbench must write such a burst in full
+  before checking it again.
+* ``host_req_ready`` and ``link_in_ready`` rise in cycle R+7.
 * After reset the block offers no write candidate and no read until it has
   sampled ``sch_idle`` high in a cycle after R. Host requests are taken
   meanwhile. DFI read data and grants for work issued before the reset are
@@ -445,26 +463,30 @@ Write, read, write of one burst
 Merges
    Write beats to one burst with no read of the burst between them merge into
    one entry as long as the entry has not been offered. A later beat's enabled
-   bytes replace the earlier ones. Once the entry is offered, a new beat of the
-   burst allocates a new entry, which is offered only after the older entry's
-   write grant. Both halves of a burst, fully enabled, make a full entry when
-   both reach it before it is offered, and a full entry is offered as a write
-   (rmw 0). How many entries a stream uses is not specified.
+   bytes replace the earlier ones. Once the entry is offered, for writing or for
+   an RMW read, a new beat of the burst allocates a new entry, which is offered
+   only after the older entry's write grant. Both halves of a burst, fully
+   enabled, make a full entry when both reach it before it is offered, and a
+   full entry is offered as a write (rmw 0). How many entries a stream uses is
+   not specified.
 
 Read-modify-write
    An entry that is partial when it becomes eligible is offered with rmw 1. After
    the RMW grant the burst is read from the DRAM, corrected always, and merged
-   under the host bytes. The entry is then offered again with rmw 0. Two partial
-   entries of one burst are never both between their RMW read and their write.
-   The younger is offered only after the older entry's write grant.
+   under the host bytes. The entry is then offered again with rmw 0. It takes no
+   host beat from its first offer until it is written. Two partial entries of
+   one burst are never both between their RMW read and their write, because the
+   younger is offered only after the older entry's write grant.
 
 Fill words with errors
    A fill word that is single-bit is corrected, counted and logged. A fill word
-   that is uncorrectable or an address fault is counted and logged, and the
-   stored word is poisoned when at least one of its bytes comes from the fill. A
-   poisoned word reads back with the poison pattern as syndrome (class
-   uncorrectable, status 10) and its data returned as stored. A word that the
-   host wrote in full is never poisoned, whatever its fill word was.
+   that is uncorrectable or an address fault is counted and logged. When any
+   word of the fill is an address fault, all four words count as bad, because a
+   read from the wrong row can leave a zero syndrome in some words. A stored
+   word is poisoned when it counts as bad and at least one of its bytes comes
+   from the fill. A poisoned word reads back with the poison pattern as syndrome
+   (class uncorrectable, status 10) and its data returned as stored. A word that
+   the host wrote in full is never poisoned, whatever its fill word was.
 
 Fill against host write
    A fill and a host write beat can need SRAM port A of one partition in the
@@ -489,13 +511,19 @@ Read grant with nothing to grant
    moves.
 
 Rejected requests
-   A rejected write changes nothing. A rejected read answers in its place in
+   A rejected write changes no data. A rejected read answers in its place in
    response order with two beats of zero data, status 11 and its tag. Both are
    counted and logged. Neither reaches the scheduler.
 
 Configuration read against pending responses
    Answered after every earlier response, with a value as given in
-   Configuration accesses against traffic.
+   Configuration accesses against traffic. No later request takes effect before
+   its beat has been taken.
+
+Configuration write against a write beat
+   A CONTROL[1] write taken before the first write beat after reset takes
+   effect. One taken after any write beat, rejected or with zero enables
+   included, is ignored.
 
 Reset in mid-traffic
    As given in Reset. No response is sent for a request taken before the reset,
@@ -527,7 +555,7 @@ fill_valid          1      in   fill    fill half for this partition
 fill_half           1      in   fill    half 0 or 1
 fill_entry          6      in   fill    entry that takes the fill
 fill_data           128    in   fill    corrected read data of the half
-fill_bad            2      in   fill    word 2h (bit 0) or 2h+1 (bit 1) uncorrectable or an address fault
+fill_bad            2      in   fill    word 2h (bit 0) or 2h+1 (bit 1) counts as bad
 cand_valid          1      out  cand    one-cycle pulse, a new candidate
 cand_rmw            1      out  cand    the candidate needs an RMW read
 cand_urgent         1      out  cand    urgent hint
@@ -544,32 +572,34 @@ req_read            1      in   write   1 for a read lookup
 req_burst           25     in   write   burst address
 req_half            1      in   write   half of a write beat
 req_wdata           128    in   write   write beat
-req_be              16     in   write   byte enables
+req_be              16     in   write   byte enables, never zero on a write beat
 req_credit          1      out  write   one-cycle pulse, a request left the request queue
 cfg_fold_enable     1      in   config  CONTROL[1]
 cfg_flush_delay     8      in   config  FLUSH_DELAY
 rst_n               1      in   config  reset from the top's second reset register
-reset_done          1      out  config  high once the partition's own reset register has released
+reset_done          1      out  config  the partition's reset register, one register later
 scan_en             1      in   scan    scan shift enable
-scan_in             4      in   scan    chain inputs
-scan_out            4      out  scan    chain outputs
+scan_in             6      in   scan    chain inputs
+scan_out            6      out  scan    chain outputs
 ==================  =====  ===  ======  ==========================================================
 
 Timing across the partition boundary
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Cycles below are at the partition pins, counted from the cycle of the event at
-the top-level port.
+Each row counts from the cycle of its first event (A, G, I, D or C), at the
+top-level port or at the partition pins.
 
-========================  ============================  ========================================================
-Event                     Top-level port                Partition pins
-========================  ============================  ========================================================
-write grant taken         ``sch_wgnt_*`` in G           ``gnt_*`` in G+1, ``drain_*`` half 0 in G+5, half 1 in G+6
-RMW grant taken           ``sch_wgnt_*`` in G           ``gnt_*`` with ``gnt_rmw`` in G+1, no drain
-read grant                ``sch_rgnt_valid`` in I       ``rd_issue`` in I+1 at the read's partition
-fill                      DFI read data of the RMW      ``fill_*`` half 0, then half 1, one cycle each, a fixed delay after each DFI cycle
-request                   host port                     ``req_*`` one cycle per request, only with a credit
-========================  ============================  ========================================================
+===================  =====================================  ============================================================
+Event                Top-level port                         Partition pins
+===================  =====================================  ============================================================
+request              taken on ``host_req_*`` in A           ``req_*`` in A+2 at the earliest, only with a credit
+write grant taken    ``sch_wgnt_*`` in G                    ``gnt_*`` in G+1, ``drain_*`` half 0 in G+5, half 1 in G+6
+RMW grant taken      ``sch_wgnt_*`` in G                    ``gnt_*`` with ``gnt_rmw`` in G+1, no drain
+read grant           ``sch_rgnt_valid`` in I                ``rd_issue`` in I+2 at the read's partition
+fill                 second DFI cycle of the data in D      ``fill_*`` half 0 in D+3, half 1 in D+4
+candidate            ``sch_wr_*`` in C+2 at the earliest    ``cand_*`` in C
+cleared read         ``sch_rd_*`` in C+2 at the earliest    ``rd_clear_count`` passes the read in C
+===================  =====================================  ============================================================
 
 The drain's cycles inside the partition and the top are in the specification,
 section Latency. A grant that the top does not take is not forwarded. The rest
@@ -579,23 +609,31 @@ of the relation is given by these rules:
   spends one per request and gets one back for each ``req_credit`` pulse. The
   partition pulses ``req_credit`` once for each request it takes from its queue,
   at most once per cycle. Requests reach a partition in the order in which the
-  host port took them, reads (``req_read`` = 1) and write beats alike.
-* Fills take priority over host writes on SRAM port A, so the partition takes
-  a fill half in every cycle that it arrives and never stalls it. The two halves
-  of a fill can be separated by idle cycles when the DFI cycles were.
-* ``cand_valid`` pulses once per candidate, at most once per cycle for both
-  banks. The partition keeps at most two candidates per bank offered and not
-  granted, and frees one at each ``gnt_valid`` for that bank. The top keeps
-  every candidate it receives in its bank's two slots.
+  host port took them, reads (``req_read`` = 1) and write beats alike. Write
+  beats with zero byte enables are not forwarded.
+* The top holds half 0 of a fill until half 1 has been decoded and then sends
+  both halves in consecutive cycles. ``fill_bad`` is set on all four words of a
+  fill with an address fault in any word. The partition takes a fill half in
+  every cycle that it arrives and never stalls it.
+* ``cand_valid`` pulses once per candidate, at most once per cycle. The two
+  banks of a partition take turns, so each bank gets at most one new candidate
+  every two cycles. The partition keeps at most two candidates per bank offered
+  and not granted, and frees one at each ``gnt_valid`` for that bank. The top
+  keeps every candidate it receives in its bank's two slots.
 * ``gnt_*`` carries the entry and the burst address, and the drain takes both
   from the grant. The grant input register and the drain pipeline are not
   reset, so a drain granted before or during a reset completes.
 * The top tags each read with the partition's read sequence count at intake,
   modulo 64. Read s is cleared when ``(rd_clear_count - s) mod 64`` lies in 1
-  to 32. The count only moves forward and can advance by more than one in a
-  cycle. The top offers a read on ``sch_rd_*`` only when it is cleared.
-* ``cfg_fold_enable`` changes only before the first write beat after reset.
-  ``cfg_flush_delay`` can change at any time and applies to timers started
-  after the change.
-* ``reset_done`` is low while the partition is in reset. The top holds
-  ``host_req_ready`` and ``link_in_ready`` low until all four are high.
+  to 32. The count only moves forward, by at most one per cycle. The top
+  offers a read on ``sch_rd_*`` only when it is cleared, and has at most 32
+  reads of one partition between intake and issue.
+* ``cfg_fold_enable`` changes only before the first write beat after reset,
+  and the drain encodes with the partition's registered copy.
+  ``cfg_flush_delay`` takes effect at the partition's next flush tick.
+* ``reset_done`` follows the partition's own reset register through exactly
+  one register. A partition's outputs can show pre-reset values until three
+  cycles after ``rst_n`` falls at the top port. The top therefore ignores
+  ``req_credit`` and ``cand_valid`` until all four ``reset_done`` are high
+  again, and trusts ``reset_done`` only from the fourth cycle after its own
+  reset register releases.

@@ -130,7 +130,10 @@ class Reference:
         """Takes one host request and returns the responses that it produces, in order."""
         if op in (OP_WRITE, OP_READ) and address >> 30:
             self.count(COUNT_REJECTED)
-            self.record(burst_of(address), 0, REJECTED)
+            # A rejected request logs its address bits [29:5] as they stand, not as a burst address.
+            self.record((address >> 5) & 0x1FFFFFF, 0, REJECTED)
+            if op == OP_WRITE:
+                self.fold_locked = True
             if op == OP_READ:
                 return [Response(tag, 0, STATUS_REJECTED, 0), Response(tag, 0, STATUS_REJECTED, 1)]
             return []

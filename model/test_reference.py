@@ -73,7 +73,7 @@ class HostPort(unittest.TestCase):
         self.assertEqual(reference.request(OP_WRITE, (1 << 30) | address_of(BURST), 1, 0xFFFF), [])
         self.assertEqual(register(reference, COUNT_REJECTED), 2)
         self.assertEqual((register(reference, LOG_FIRST) >> 27) & 7, REJECTED)
-        self.assertEqual(register(reference, LOG_FIRST) & 0x1FFFFFF, BURST)
+        self.assertEqual(register(reference, LOG_FIRST) & 0x1FFFFFF, (address_of(BURST) >> 5) & 0x1FFFFFF)
         self.assertEqual(reference.burst(BURST).data, [0] * 32)
 
     def test_fold_lock(self):

@@ -549,7 +549,7 @@ module markab
 
   // WRITE BUFFER PARTITIONS
   // Partition p serves the banks with bank[1:0] = p and owns scan chains
-  // 6+4p to 9+4p. The top's own chains are stitched by the flow.
+  // 8+6p to 13+6p. The top's own chains are stitched by the flow.
   assign scan_out[TOP_SCAN_CHAINS-1:0] = '0;
 
   write_buffer u_write_buffer_0 (
