@@ -60,6 +60,7 @@ module host_intake
   logic [15:0]  head_be;
   logic [7:0]   head_tag;
 
+  logic         ready_q;
   logic         skid_valid;
   logic [1:0]   skid_op;
   logic [31:2]  skid_addr;
@@ -74,6 +75,9 @@ module host_intake
   logic         head_clk;
   logic         skid_clk;
 
+  // The reset register masks ready in the first cycle of a reset, before the
+  // ready register itself has cleared, so that no request is taken and lost.
+  assign host_req_ready = ready_q & rst_n;
   assign accept    = host_req_valid & host_req_ready;
   assign head_free = ~head_valid | dispatch;
   assign skid_next = ~head_free & (skid_valid | accept);
@@ -82,13 +86,13 @@ module host_intake
     if (!rst_n) begin
       head_valid     <= 1'b0;
       skid_valid     <= 1'b0;
-      host_req_ready <= 1'b0;
+      ready_q        <= 1'b0;
     end else begin
       if (head_free) begin
         head_valid <= skid_valid | accept;
       end
       skid_valid     <= skid_next;
-      host_req_ready <= open & ~skid_next;
+      ready_q        <= open & ~skid_next;
     end
   end
 

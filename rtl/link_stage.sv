@@ -16,6 +16,7 @@ module link_stage #(
   input  logic             out_ready
 );
 
+  logic             ready_q;
   logic             skid_valid;
   logic [WIDTH-1:0] skid_data;
   logic             in_fire;
@@ -25,6 +26,9 @@ module link_stage #(
   logic             out_clk;
   logic             skid_clk;
 
+  // The reset register masks ready in the first cycle of a reset, before the
+  // ready register itself has cleared, so that no transfer is taken and lost.
+  assign in_ready  = ready_q & rst_n;
   assign in_fire   = in_valid & in_ready;
   assign out_free  = out_ready | ~out_valid;
   assign out_load  = out_free & (skid_valid | in_fire);
@@ -35,13 +39,13 @@ module link_stage #(
     if (!rst_n) begin
       out_valid  <= 1'b0;
       skid_valid <= 1'b0;
-      in_ready   <= 1'b0;
+      ready_q    <= 1'b0;
     end else begin
       if (out_free) begin
         out_valid <= skid_valid | in_fire;
       end
       skid_valid <= skid_next;
-      in_ready   <= open & ~skid_next;
+      ready_q    <= open & ~skid_next;
     end
   end
 

@@ -114,6 +114,13 @@ module markab
     end
   end
 
+  // The host port opens only once the scheduler has been idle, so that no new
+  // candidate can reach a port register that a grant issued before the reset
+  // may still name.
+  logic host_open;
+
+  assign host_open = partitions_ready & offer_open;
+
   // PARTITION PORTS
   logic [3:0]                      req_valid;
   logic                            req_read;
@@ -179,7 +186,7 @@ module markab
     .clk                (clk),
     .rst_n              (rst_n_port),
     .scan_en            (scan_en),
-    .open               (partitions_ready),
+    .open               (host_open),
     .host_req_valid     (host_req_valid),
     .host_req_ready     (host_req_ready),
     .host_req_op        (host_req_op),

@@ -1,4 +1,4 @@
-// Round-robin choice of the next write candidate, the partition's two banks in turn.
+// Round-robin choice of the next write candidate for each of the partition's two banks.
 module write_buffer_candidate
   import markab_pkg::*;
 #(
@@ -34,18 +34,14 @@ module write_buffer_candidate
 
   localparam int BANK_BIT = BANK_LSB + 2;   // bank[1:0] names the partition
 
-  logic                  turn;              // bank whose entries may be picked this cycle
+  logic                  turn;              // bank that wins when both can pick
   logic [1:0]            outstanding [2];   // offered and not yet granted, per bank
   logic [INDEX_BITS-1:0] last [2];          // last entry picked, per bank
   logic [DEPTH-1:0]      bank;
-  logic [DEPTH-1:0]      available;
-  logic [DEPTH-1:0]      above;
-  logic [DEPTH-1:0]      upper;
-  logic [DEPTH-1:0]      upper_grant;
-  logic [DEPTH-1:0]      lower_grant;
-  logic [INDEX_BITS-1:0] upper_index;
-  logic [INDEX_BITS-1:0] lower_index;
-  logic                  wrap;
+  logic [DEPTH-1:0]      side_pick [2];
+  logic [INDEX_BITS-1:0] side_index [2];
+  logic [1:0]            side_any;
+  logic                  side;              // bank picked this cycle
   logic [INDEX_BITS-1:0] pick_index;
   logic                  pick_any;
 
@@ -53,40 +49,60 @@ module write_buffer_candidate
   logic [INDEX_BITS-1:0] picked_index;
   logic                  cand_clk;
 
-  // AVAILABLE ENTRIES
-  // The two banks take alternate cycles, so the bank of a pick is known before
-  // the pick is made and its count can stop the next one at two outstanding.
   always_comb begin
     for (int entry = 0; entry < DEPTH; entry++) begin
       bank[entry] = tag[entry][BANK_BIT];
-      above[entry] = INDEX_BITS'(entry) > last[turn];
     end
   end
 
-  assign available = (write_eligible | rmw_eligible) & ~offered & (turn ? bank : ~bank) & {DEPTH{~outstanding[turn][1]}};
-  assign upper = available & above;
-  assign wrap = ~|upper;
-  assign pick_any = |available;
+  // ROUND ROBIN PER BANK
+  // Each bank has its own round robin, so a bank picks in the first cycle after
+  // a grant frees it. The turn only settles a cycle in which both banks can pick.
+  for (genvar b = 0; b < 2; b++) begin : g_pick
+    logic [DEPTH-1:0]      available;
+    logic [DEPTH-1:0]      above;
+    logic [DEPTH-1:0]      upper;
+    logic [DEPTH-1:0]      upper_grant;
+    logic [DEPTH-1:0]      lower_grant;
+    logic [INDEX_BITS-1:0] upper_index;
+    logic [INDEX_BITS-1:0] lower_index;
+    logic                  wrap;
 
-  // ROUND ROBIN
-  write_buffer_first #(
-    .WIDTH (DEPTH)
-  ) u_upper (
-    .request (upper),
-    .grant   (upper_grant),
-    .index   (upper_index)
-  );
+    always_comb begin
+      for (int entry = 0; entry < DEPTH; entry++) begin
+        above[entry] = INDEX_BITS'(entry) > last[b];
+      end
+    end
 
-  write_buffer_first #(
-    .WIDTH (DEPTH)
-  ) u_lower (
-    .request (available),
-    .grant   (lower_grant),
-    .index   (lower_index)
-  );
+    assign available = (write_eligible | rmw_eligible) & ~offered & (b ? bank : ~bank) & {DEPTH{~outstanding[b][1]}};
+    assign upper = available & above;
+    assign wrap = ~|upper;
 
-  assign pick = wrap ? lower_grant : upper_grant;
-  assign pick_index = wrap ? lower_index : upper_index;
+    write_buffer_first #(
+      .WIDTH (DEPTH)
+    ) u_upper (
+      .request (upper),
+      .grant   (upper_grant),
+      .index   (upper_index)
+    );
+
+    write_buffer_first #(
+      .WIDTH (DEPTH)
+    ) u_lower (
+      .request (available),
+      .grant   (lower_grant),
+      .index   (lower_index)
+    );
+
+    assign side_any[b] = |available;
+    assign side_pick[b] = wrap ? lower_grant : upper_grant;
+    assign side_index[b] = wrap ? lower_index : upper_index;
+  end
+
+  assign side = side_any[1] & (turn | ~side_any[0]);
+  assign pick_any = |side_any;
+  assign pick = pick_any ? side_pick[side] : '0;
+  assign pick_index = side_index[side];
 
   // BANK STATE
   always_ff @(posedge clk) begin
@@ -97,25 +113,25 @@ module write_buffer_candidate
     end else begin
       turn <= ~turn;
       if (pick_any) begin
-        last[turn] <= pick_index;
+        last[side] <= pick_index;
       end
     end
   end
 
-  for (genvar side = 0; side < 2; side++) begin : g_bank
+  for (genvar b = 0; b < 2; b++) begin : g_bank
     logic raise;
     logic drop;
 
-    assign raise = pick_any && turn == 1'(side);
-    assign drop = grant_valid && grant_bank == 1'(side);
+    assign raise = pick_any && side == 1'(b);
+    assign drop = grant_valid && grant_bank == 1'(b);
 
     always_ff @(posedge clk) begin
       if (reset) begin
-        outstanding[side] <= 2'd0;
+        outstanding[b] <= 2'd0;
       end else if (raise & ~drop) begin
-        outstanding[side] <= outstanding[side] + 2'd1;
+        outstanding[b] <= outstanding[b] + 2'd1;
       end else if (drop & ~raise) begin
-        outstanding[side] <= outstanding[side] - 2'd1;
+        outstanding[b] <= outstanding[b] - 2'd1;
       end
     end
   end
