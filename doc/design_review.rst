@@ -3,7 +3,8 @@ Design review
 
 The plan's review worked concrete cases through the plan, given only the
 requirements and the plan, and reported the faults it could show. A second
-review of the plan, after the first fixes, found six more cases. Every fault is
+review of the plan, after the first fixes, found six more cases, and a review
+of the architecture changes made with the RTL found eight. Every fault is
 fixed in the specification unless the table gives the reason for none. A test
 named "bench run test=NAME" is a run of the top-level testbench.
 
@@ -240,3 +241,83 @@ Cases of the second review
        candidate port register, so the second is on the port in the next
        cycle.
      - bench run test=twobank, test=workload
+
+Review of the architecture changes
+----------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - A1
+     - The PHY swaps the w0 and w1 lanes at burst 0x379F. With per-word address
+       columns all four syndromes are zero, and wrong data reads back with
+       status 00. A cycle swap (0x2370) and both swaps (0x2F9C) do the same.
+     - serious
+     - None in the design. No column set found keeps rank 25 and catches both
+       swaps on every burst, and a shared set misses one wrong row pair in
+       128. The specification no longer claims that a misplaced word names a
+       beat bit, and states the residual with its rates.
+     - bench run test=faults (lane swap read back clean at 0x379F, reported
+       at other addresses)
+   * - A2
+     - An ignored grant in the cycle a candidate lands on an empty port. Read
+       from the port in G+1, the poison used the new candidate's address, and
+       the taken check could drain that candidate to the old address.
+     - serious
+     - The grant capture registers take the port's valid, rmw, entry and
+       address at the edge that ends G, and the taken check, poison burst and
+       drain use only that copy.
+     - bench run test=grants
+   * - A3
+     - Writes alternate banks 0 and 4. With a scheduler that registers its
+       inputs and banks picking in alternate cycles, one bank needed nine
+       cycles per slot, which gave 10/11 of the full write rate.
+     - serious
+     - Each bank has its own round robin and picks in the cycle after a grant
+       frees it, and the turn only breaks ties. r = 7 for every bank, and the
+       derivation now counts the scheduler's register.
+     - bench run test=twobank
+   * - A4
+     - A stale grant after reset poisoned the address of a post-reset partial
+       write whose candidate had loaded the port while the ``sch_idle`` gate
+       was closed.
+     - serious
+     - ``host_req_ready`` stays low until ``sch_idle`` has been sampled high,
+       so no new candidate reaches a port that a pre-reset grant may name.
+     - bench run test=reset (stale grant and a post-reset partial write to
+       the same bank)
+   * - A5
+     - 8,453 top flops over eight chains were given as 1,060 to 1,061 per
+       chain.
+     - minor
+     - Corrected to 1,056 to 1,057.
+     - the placed scan chain report
+   * - A6
+     - A poisoned entry is drained and freed, and a full write reuses it with
+       the old poison bits.
+     - minor
+     - Allocation clears the entry's poison bits, as the RTL already did.
+     - bench run test=random, test=rmw (entry reuse after a poisoned drain)
+   * - A7
+     - ``host_req_ready`` and ``link_in_ready`` were still high in E+1, and a
+       transfer taken then was lost to the reset.
+     - minor
+     - Both are masked by the top's reset register next to the pin, a stated
+       exception to outputs starting at a register. The valid outputs to the
+       scheduler are not masked, because a take or grant in E+1 belongs to
+       the dropped traffic.
+     - bench run test=reset
+   * - A8
+     - The crossing-bus stages break "every input ends at a register next to
+       its pin", and the cycle in which the drain samples CONTROL[1] was read
+       as G+2 or G+3.
+     - minor
+     - The stages are a stated exception. The drain forms the address part in
+       G+2 with the top's CONTROL[1] of G+1, in both documents.
+     - specification text

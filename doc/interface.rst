@@ -22,7 +22,14 @@ and ready are both high.
 
 Every input ends at a register next to its pin and every output starts at one,
 so no output depends on an input of the same cycle. A ready or grant input may
-drive the enables of its own port's output registers.
+drive the enables of its own port's output registers. There are two
+exceptions, both given in the specification (section Port registers):
+
+* ``host_req_ready`` and ``link_in_ready`` are masked by the reset register
+  at the ``rst_n`` pin, so both are low from cycle E+1 of a reset (section
+  Reset).
+* The crossing-bus stage registers sit in the spine, about 1.5 mm from the
+  ``link_in_*`` and ``link_out_*`` pins.
 
 Top-level ports
 ---------------
@@ -301,7 +308,8 @@ bank b they are undefined), and ``sch_wr_rmw[b]`` and ``sch_wr_urgent[b]`` are
 undefined.
 
 A grant in cycle G (``sch_wgnt_valid`` with bank b) applies to the candidate on
-the port in cycle G. It is taken when ``sch_wr_valid[b]`` is high and
+the port in cycle G, also when a new candidate loads the port register at the
+end of G. It is taken when ``sch_wr_valid[b]`` is high in G and
 ``sch_wgnt_rmw`` equals ``sch_wr_rmw[b]``. The grant pins load the port
 register, so in cycle G+1 ``sch_wr_valid[b]`` either shows the next candidate
 of bank b or is low. The block holds at most two candidates per bank, the one
@@ -395,6 +403,10 @@ command waiting is discarded and counted. A discard record (from an RMW grant
 that was not taken or a read grant with nothing to issue) takes the two cycles
 of its burst, and both are counted.
 
+A burst returned with its lanes or its two cycles swapped is decoded as it
+arrives. It is reported on almost every burst address, but not on all
+(specification, section Residual cases).
+
 Crossing bus
 ------------
 
@@ -410,11 +422,20 @@ Reset
 ``rst_n`` is synchronous and is registered at its pin. Let E be the first
 cycle in which it is low and R the first cycle in which it is high again.
 
-* From cycle E+2 ``host_req_ready``, ``host_rsp_valid``, ``sch_wr_valid``,
-  ``sch_rd_valid``, ``link_in_ready`` and ``link_out_valid`` are low.
+* From cycle E+1 ``host_req_ready`` and ``link_in_ready`` are low. From E+2
+  ``host_rsp_valid``, ``sch_wr_valid``, ``sch_rd_valid`` and ``link_out_valid``
+  are low as well.
 * Reset drops every buffered write, queued read and pending response, the
   configuration, the counters, the error log and the crossing-bus contents.
-  Requests that the port took before E+2 belong to the dropped traffic.
+  Requests taken in cycle E or earlier belong to the dropped traffic, and so
+  does a read that the scheduler takes in E+1.
+* ``link_in_ready`` rises in cycle R+7. ``host_req_ready`` rises in R+7 or in
+  S+3, whichever is later, where S is the first cycle from R+1 on in which
+  ``sch_idle`` is high.
+* Until ``host_req_ready`` rises the block takes no host request, offers no
+  write candidate or read, and loads no new candidate into the address fields
+  of a candidate port. DFI read data and grants for work issued before the
+  reset are discarded or ignored as in the sections above.
 * A write granted in cycle E-1 or earlier still drives its burst with its data
   in G+7 and G+8. A write grant in cycle E or E+1 drives a burst in G+7 and
   G+8 whose content is not specified. A write grant from E+2 until the first
@@ -422,12 +443,10 @@ cycle in which it is low and R the first cycle in which it is high again.
   address fields held on the port, as above. So the DRAM content of a burst
   that had writes in the block at reset is its old content, the data of a
   drained entry or poison, and a testbench must write such a burst in full
-  before checking it again.
-* ``host_req_ready`` and ``link_in_ready`` rise in cycle R+7.
-* After reset the block offers no write candidate and no read until it has
-  sampled ``sch_idle`` high in a cycle after R. Host requests are taken
-  meanwhile. DFI read data and grants for work issued before the reset are
-  discarded or ignored as in the sections above.
+  before checking it again. Because no new candidate reaches the port fields
+  before ``host_req_ready`` rises, a grant that the scheduler meant for a
+  candidate from before the reset poisons only the address of a candidate
+  offered before the reset.
 * Counting of events before ``host_req_ready`` first rises after reset is free.
   From then on every event is counted.
 
@@ -615,11 +634,12 @@ of the relation is given by these rules:
   both halves in consecutive cycles. ``fill_bad`` is set on all four words of a
   fill with an address fault in any word. The partition takes a fill half in
   every cycle that it arrives and never stalls it.
-* ``cand_valid`` pulses once per candidate, at most once per cycle. The two
-  banks of a partition take turns, so each bank gets at most one new candidate
-  every two cycles. The partition keeps at most two candidates per bank offered
-  and not granted, and frees one at each ``gnt_valid`` for that bank. The top
-  keeps every candidate it receives in its bank's two slots.
+* ``cand_valid`` pulses once per candidate, at most once per cycle, and one
+  bank can have candidates in consecutive cycles. The partition keeps at most
+  two candidates per bank offered and not granted. A ``gnt_valid`` for a bank
+  on the pins in cycle t frees one of them, and the bank's next candidate can
+  be on ``cand_*`` in t+4. The top keeps every candidate it receives in its
+  bank's two slots.
 * ``gnt_*`` carries the entry and the burst address, and the drain takes both
   from the grant. The grant input register and the drain pipeline are not
   reset, so a drain granted before or during a reset completes.
@@ -628,8 +648,9 @@ of the relation is given by these rules:
   to 32. The count only moves forward, by at most one per cycle. The top
   offers a read on ``sch_rd_*`` only when it is cleared, and has at most 32
   reads of one partition between intake and issue.
-* ``cfg_fold_enable`` changes only before the first write beat after reset,
-  and the drain encodes with the partition's registered copy.
+* ``cfg_fold_enable`` changes only before the first write beat after reset.
+  The drain encodes with the partition's registered copy, which gives it the
+  value on the pins in the cycle in which the grant is on ``gnt_*``.
   ``cfg_flush_delay`` takes effect at the partition's next flush tick.
 * ``reset_done`` follows the partition's own reset register through exactly
   one register. A partition's outputs can show pre-reset values until three
