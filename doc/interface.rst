@@ -176,7 +176,10 @@ Host responses
 
 Responses come in the order in which the port took the reads and
 configuration reads, rejected reads included. A beat stays on the port with its
-payload unchanged until ``host_rsp_ready`` is high.
+payload unchanged until ``host_rsp_ready`` is high. While ``host_rsp_ready``
+stays high the beats follow at one per cycle. After a cycle in which it was low,
+the port may show an idle cycle before the next beat, also between the two beats
+of one read.
 
 ===================  =====  ======  ======  ==================
 Request              Beats  Status  Last    Data
@@ -242,9 +245,11 @@ says.
 
 INJECT is applied to word 0 of the next burst driven on the DFI write port
 after the write takes effect, poison bursts included, and then clears. It
-reads back as the mask still pending. A testbench that needs a definite target
-writes INJECT while no write grant is in flight (every granted burst has been
-driven on the DFI).
+reads back as the mask still pending. A configuration write takes effect when
+it leaves the intake, which is later than the cycle in which the port took it
+when a configuration read waits ahead of it. A testbench that needs a definite
+target writes INJECT while no write grant is in flight (every granted burst has
+been driven on the DFI) and no configuration read is pending.
 
 FLUSH_DELAY counts cycles in which a partial entry receives no host write. The
 entry becomes eligible for its read-modify-write between 3Q+1 and 4Q cycles
