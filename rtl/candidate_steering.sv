@@ -125,7 +125,13 @@ module candidate_steering
         front_valid     <= 1'b0;
         back_valid      <= 1'b0;
         sch_wr_valid[b] <= 1'b0;
+        front_rmw       <= 1'b0;
+        front_urgent    <= 1'b0;
       end else begin
+        if (front_load) begin
+          front_rmw    <= back_valid ? back_rmw    : arrive_rmw[P];
+          front_urgent <= back_valid ? back_urgent : arrive_urgent[P];
+        end
         front_valid     <= front_next;
         back_valid      <= grant ? (back_valid & arrive) : (back_valid | (arrive & front_valid));
         sch_wr_valid[b] <= offer_open & front_next;
@@ -140,8 +146,6 @@ module candidate_steering
     );
 
     always_ff @(posedge front_clk) begin
-      front_rmw    <= back_valid ? back_rmw    : arrive_rmw[P];
-      front_urgent <= back_valid ? back_urgent : arrive_urgent[P];
       front_entry  <= back_valid ? back_entry  : arrive_entry[P];
       front_rank   <= back_valid ? back_rank   : arrive_burst[P][RANK_LSB];
       front_row    <= back_valid ? back_row    : arrive_burst[P][ROW_LSB +: 15];

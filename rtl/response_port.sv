@@ -35,11 +35,19 @@ module response_port (
   assign load = host_rsp_ready | ~host_rsp_valid;
 
   // OUTPUT REGISTERS
+  // Status and last are reset with valid, so that no control output of the
+  // port is unknown before the first response.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      host_rsp_valid <= 1'b0;
+      host_rsp_valid  <= 1'b0;
+      host_rsp_status <= 2'b00;
+      host_rsp_last   <= 1'b0;
     end else if (load) begin
       host_rsp_valid <= beat_valid;
+      if (beat_valid) begin
+        host_rsp_status <= beat_status;
+        host_rsp_last   <= beat_last;
+      end
     end
   end
 
@@ -52,8 +60,6 @@ module response_port (
 
   always_ff @(posedge port_clk) begin
     host_rsp_tag    <= beat_tag;
-    host_rsp_status <= beat_status;
-    host_rsp_last   <= beat_last;
     port_config     <= beat_config;
     host_rsp_data   <= beat_config ? {96'd0, config_data} : (beat_rejected ? 128'd0 : beat_data);
   end
