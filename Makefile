@@ -12,6 +12,8 @@ FORCE:
 all: place-write_buffer
 
 include tools/tools.mk
+include tools/sim.mk
+include scripts/checks.mk
 
 # LIBRARIES
 PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -36,7 +38,8 @@ endif
 ifndef MARKAB_RTL
 MARKAB_RTL := $(call json_files,design.json)
 endif
-FLOW_LIBRARY := flow/lib/setup.tcl flow/lib/checks.tcl flow/lib/pins.tcl flow/lib/scan.tcl flow/lib/ties.tcl
+FLOW_LIBRARY := flow/lib/setup.tcl flow/lib/checks.tcl flow/lib/pins.tcl flow/lib/scan.tcl flow/lib/ties.tcl \
+	flow/lib/antennas.tcl flow/lib/channels.tcl
 
 # STAGE CHECKSUMS
 # Each stage's .sum holds a checksum of its inputs, settings and tool versions and is
@@ -71,14 +74,32 @@ $(eval $(call layout_stage,write_buffer,3_scan,scan.tcl,2_floorplan.odb,flow/wri
 $(eval $(call layout_stage,write_buffer,4_grid,pdn.tcl,3_scan.odb,flow/write_buffer/func.sdc))
 $(eval $(call layout_stage,write_buffer,5_place,place.tcl,4_grid.odb,flow/write_buffer/func.sdc))
 
-# Abstract and timing views for the parent, one session per corner.
+$(eval $(call layout_stage,write_buffer,6_cts,cts.tcl,5_place.odb,flow/write_buffer/func.sdc))
+$(eval $(call layout_stage,write_buffer,7_groute,groute.tcl,6_cts.odb,flow/write_buffer/func.sdc))
+$(eval $(call layout_stage,write_buffer,8_route,route.tcl,7_groute.odb,flow/write_buffer/func.sdc))
+$(eval $(call layout_stage,write_buffer,9_final,final.tcl,8_route.odb,flow/write_buffer/func.sdc))
+
+# Abstract and timing views for the parent, one session per corner, since a session with
+# several corners gives every view the slow corner's clock-to-output. The placed views let
+# the top level be synthesized before the partition is routed, and the final views serve
+# its layout and sign-off.
+# $(call partition_views,stage,folder)
+define partition_views
+$(WB)/$(2).sum: $(WB)/$(1).odb flow/write_buffer/views.tcl flow/write_buffer/func.sdc $(FLOW_LIBRARY) FORCE
+	$$(update_sum)
+$(foreach corner,slow typical fast,$(WB)/$(2)/write_buffer_$(corner).lib) $(WB)/$(2)/write_buffer.lef &: $(WB)/$(2).sum
+	$$(foreach corner,slow typical fast,$$(call layout,flow/write_buffer/views.tcl,$(WB),$(WB)/logs/$(2)_$$(corner).log,CORNER=$$(corner) STAGE=$(1) VIEWS=$(WB)/$(2)) &&) true
+endef
+$(eval $(call partition_views,5_place,placed_views))
+$(eval $(call partition_views,9_final,views))
+WB_PLACED_VIEWS := $(WB)/placed_views/write_buffer.lef $(foreach corner,slow typical fast,$(WB)/placed_views/write_buffer_$(corner).lib)
 WB_VIEWS := $(WB)/views/write_buffer.lef $(foreach corner,slow typical fast,$(WB)/views/write_buffer_$(corner).lib)
-$(WB)/views.sum: $(WB)/5_place.odb flow/write_buffer/views.tcl flow/write_buffer/func.sdc $(FLOW_LIBRARY) FORCE
-	$(update_sum)
-$(WB_VIEWS) &: $(WB)/views.sum
-	$(call layout,flow/write_buffer/views.tcl,$(WB),$(WB)/logs/views_slow.log,CORNER=slow)
-	$(call layout,flow/write_buffer/views.tcl,$(WB),$(WB)/logs/views_typical.log,CORNER=typical)
-	$(call layout,flow/write_buffer/views.tcl,$(WB),$(WB)/logs/views_fast.log,CORNER=fast)
+
+# GDS of the partition with the cells' and SRAMs' layouts.
+CELL_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+SRAM_GDS := $(SRAM_VIEWS)/gds/$(SRAM).gds
+$(WB)/final/write_buffer.gds: $(WB)/9_final.odb tools/stream_gds.tcl
+	$(call stream_gds,$(WB)/9_final.odb,$@,$(CELL_GDS) $(SRAM_GDS),$(SRAM_VIEWS)/lef/$(SRAM).lef,$(WB)/logs/gds.log)
 
 # The placed netlist against the RTL, with the scan outputs left out and scan_en held low.
 $(WB)/equiv.sum: $(WB)/5_place.odb $(WB)/1_synth.v $(WRITE_BUFFER_RTL) tools/equivalence.yml flow/lib/proof_netlist.tcl FORCE
@@ -93,6 +114,11 @@ $(WB)/equiv/report.json: $(WB)/equiv.sum
 synth-write_buffer: $(WB)/1_synth.v
 floorplan-write_buffer: $(WB)/2_floorplan.odb
 place-write_buffer: $(WB)/5_place.odb
+cts-write_buffer: $(WB)/6_cts.odb
+groute-write_buffer: $(WB)/7_groute.odb
+route-write_buffer: $(WB)/8_route.odb
+final-write_buffer: $(WB)/9_final.odb
+gds-write_buffer: $(WB)/final/write_buffer.gds
 abstract-write_buffer: $(WB_VIEWS)
 equiv-write_buffer: $(WB)/equiv/report.json
 
@@ -100,11 +126,11 @@ equiv-write_buffer: $(WB)/equiv/report.json
 TOP := $(BUILD)/markab
 TOP_VARIABLES := BLOCK_VIEWS=$(WB)/views
 
-$(TOP)/1_synth.sum: $(MARKAB_RTL) flow/markab/func.sdc tools/synth.tcl $(WB_VIEWS) FORCE
+$(TOP)/1_synth.sum: $(MARKAB_RTL) flow/markab/func.sdc tools/synth.tcl $(WB_PLACED_VIEWS) FORCE
 	$(if $(MARKAB_RTL),,$(error design.json gives no RTL files))
 	$(update_sum)
 $(TOP)/1_synth.v: $(TOP)/1_synth.sum
-	$(call synthesize,markab,$(MARKAB_RTL),flow/markab/func.sdc,$(TOP)/synth,write_buffer,$(WB)/views/write_buffer_slow.lib,$(WB)/views/write_buffer.lef)
+	$(call synthesize,markab,$(MARKAB_RTL),flow/markab/func.sdc,$(TOP)/synth,write_buffer,$(WB)/placed_views/write_buffer_slow.lib,$(WB)/placed_views/write_buffer.lef)
 	cp $(TOP)/synth/markab.v $@
 
 $(eval $(call layout_stage,markab,2_floorplan,floorplan.tcl,1_synth.v,flow/markab/func.sdc $(WB_VIEWS),$(TOP_VARIABLES)))
@@ -112,23 +138,42 @@ $(eval $(call layout_stage,markab,3_scan,scan.tcl,2_floorplan.odb,flow/markab/fu
 $(eval $(call layout_stage,markab,4_grid,pdn.tcl,3_scan.odb,flow/markab/func.sdc $(WB_VIEWS),$(TOP_VARIABLES)))
 $(eval $(call layout_stage,markab,5_place,place.tcl,4_grid.odb,flow/markab/func.sdc $(WB_VIEWS),$(TOP_VARIABLES)))
 
+$(eval $(call layout_stage,markab,6_cts,cts.tcl,5_place.odb,flow/markab/func.sdc $(WB_VIEWS),$(TOP_VARIABLES)))
+$(eval $(call layout_stage,markab,7_groute,groute.tcl,6_cts.odb,flow/markab/func.sdc $(WB_VIEWS),$(TOP_VARIABLES)))
+$(eval $(call layout_stage,markab,8_route,route.tcl,7_groute.odb,flow/markab/func.sdc $(WB_VIEWS),$(TOP_VARIABLES)))
+$(eval $(call layout_stage,markab,9_final,final.tcl,8_route.odb,flow/markab/func.sdc $(WB_VIEWS),$(TOP_VARIABLES)))
+
+# GDS of the top level with the partitions', cells' and SRAMs' layouts.
+$(TOP)/final/markab.gds: $(TOP)/9_final.odb $(WB)/final/write_buffer.gds $(WB_VIEWS) tools/stream_gds.tcl
+	$(call stream_gds,$(TOP)/9_final.odb,$@,$(CELL_GDS) $(SRAM_GDS) $(WB)/final/write_buffer.gds,\
+		$(SRAM_VIEWS)/lef/$(SRAM).lef $(WB)/views/write_buffer.lef,$(TOP)/logs/gds.log)
+
 synth-markab: $(TOP)/1_synth.v
 floorplan-markab: $(TOP)/2_floorplan.odb
 place-markab: $(TOP)/5_place.odb
+cts-markab: $(TOP)/6_cts.odb
+groute-markab: $(TOP)/7_groute.odb
+route-markab: $(TOP)/8_route.odb
+final-markab: $(TOP)/9_final.odb
+gds-markab: $(TOP)/final/markab.gds
 
 # PICTURES
-# $(call picture,level,more variables)
-picture = $(2) DEF=$(BUILD)/$(1)/5_place.def IMAGE=$(BUILD)/$(1)/5_place.png \
+# $(call picture,level,def,image,width,more variables)
+picture = $(5) DEF=$(2) IMAGE=$(3) WIDTH=$(4) \
 	openroad -no_init -no_splash -exit flow/lib/picture.tcl > $(BUILD)/$(1)/logs/picture.log 2>&1 \
 	|| { tail -20 $(BUILD)/$(1)/logs/picture.log; exit 1; }
 
 $(WB)/5_place.png: $(WB)/5_place.odb flow/lib/picture.tcl
-	$(call picture,write_buffer)
+	$(call picture,write_buffer,$(WB)/5_place.def,$@,1600)
 $(TOP)/5_place.png: $(TOP)/5_place.odb flow/lib/picture.tcl
-	$(call picture,markab,BLOCK_VIEWS=$(WB)/views)
+	$(call picture,markab,$(TOP)/5_place.def,$@,1600,BLOCK_VIEWS=$(WB)/views)
+$(WB)/final/write_buffer.png: $(WB)/9_final.odb flow/lib/picture.tcl
+	$(call picture,write_buffer,$(WB)/final/write_buffer.def,$@,560)
+$(TOP)/final/markab.png: $(TOP)/9_final.odb flow/lib/picture.tcl
+	$(call picture,markab,$(TOP)/final/markab.def,$@,700,BLOCK_VIEWS=$(WB)/views)
 
-picture-write_buffer: $(WB)/5_place.png
-picture-markab: $(TOP)/5_place.png
+picture-write_buffer: $(WB)/5_place.png $(WB)/final/write_buffer.png
+picture-markab: $(TOP)/5_place.png $(TOP)/final/markab.png
 
 # FLOORPLAN CHECKS
 # The placed design against the floorplan and scan targets. The bad case must fail.
@@ -162,11 +207,24 @@ early-write_buffer: $(WB)/5_place.odb
 early-markab: $(TOP)/1_synth.v
 	signoff run $(MARKAB_SIGNOFF) --early $(TOP)/1_synth.v
 
+# SIGN-OFF
+# Both levels from the sources to GDS, then the sign-off command on each. The top level runs
+# even when the partition fails, and the target fails if either does.
+signoff: gds-write_buffer abstract-write_buffer gds-markab
+	status=0; \
+	signoff run $(WRITE_BUFFER_SIGNOFF) -D build=$(BUILD) -j $(THREADS) || status=1; \
+	signoff run $(MARKAB_SIGNOFF) -D build=$(BUILD) -j $(THREADS) || status=1; \
+	exit $$status
+
+.PHONY: signoff
+
 # CONTINUOUS INTEGRATION
 ci-layout: place-write_buffer check-floorplan check-floorplan-fails equiv-write_buffer early-write_buffer early-markab
 
 .PHONY: all synth-write_buffer floorplan-write_buffer place-write_buffer abstract-write_buffer \
 	equiv-write_buffer synth-markab floorplan-markab place-markab picture-write_buffer \
+	cts-write_buffer groute-write_buffer route-write_buffer final-write_buffer gds-write_buffer \
+	cts-markab groute-markab route-markab final-markab gds-markab \
 	picture-markab check-floorplan check-floorplan-markab check-floorplan-fails early-write_buffer \
 	early-markab ci-layout
 
