@@ -178,8 +178,8 @@ Responses come in the order in which the port took the reads and
 configuration reads, rejected reads included. A beat stays on the port with its
 payload unchanged until ``host_rsp_ready`` is high. While ``host_rsp_ready``
 stays high the beats follow at one per cycle. After a cycle in which it was low,
-the port may show an idle cycle before the next beat, also between the two beats
-of one read.
+the port may show up to three idle cycles before the next beat, also between the
+two beats of one read.
 
 ===================  =====  ======  ======  ==================
 Request              Beats  Status  Last    Data
