@@ -4,6 +4,7 @@ module candidate_steering
 (
   input  logic                           clk,
   input  logic                           rst_n,
+  input  logic                           rst_n_pin,  // reset pin, for the checks only
   input  logic                           scan_en,
   input  logic                           open,          // partitions out of reset
   input  logic                           offer_open,    // scheduler seen idle after reset
@@ -176,7 +177,7 @@ module candidate_steering
     end
 
     // CHECKS
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) ~(arrive & front_valid & back_valid & ~grant));
+    assert property (@(posedge clk) disable iff (rst_n_pin !== 1'b1 || rst_n !== 1'b1) ~(arrive & front_valid & back_valid & ~grant));
   end
 
   // GRANT CAPTURE

@@ -5,6 +5,7 @@ module issue_queue
 (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        rst_n_pin,  // reset pin, for the checks only
   input  logic                        scan_en,
   input  logic                        fold_enable,
 
@@ -147,8 +148,8 @@ module issue_queue
   end
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n_pin !== 1'b1 || rst_n !== 1'b1)
     record_valid |-> (write_pointer - read_pointer) != (INDEX_BITS + 1)'(ISSUE_QUEUE_DEPTH));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) ~(read_valid & fill_valid));
+  assert property (@(posedge clk) disable iff (rst_n_pin !== 1'b1 || rst_n !== 1'b1) ~(read_valid & fill_valid));
 
 endmodule

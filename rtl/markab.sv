@@ -230,6 +230,7 @@ module markab
   read_queue u_read_queue (
     .clk            (clk),
     .rst_n          (rst_n_port),
+    .rst_n_pin      (rst_n),
     .scan_en        (scan_en),
     .offer_open     (offer_open),
     .push           (read_push),
@@ -261,6 +262,7 @@ module markab
   candidate_steering u_candidate_steering (
     .clk            (clk),
     .rst_n          (rst_n_port),
+    .rst_n_pin      (rst_n),
     .scan_en        (scan_en),
     .open           (partitions_ready),
     .offer_open     (offer_open),
@@ -300,6 +302,7 @@ module markab
   issue_queue u_issue_queue (
     .clk             (clk),
     .rst_n           (rst_n_port),
+    .rst_n_pin       (rst_n),
     .scan_en         (scan_en),
     .fold_enable     (fold_enable),
     .read_valid      (read_issue_valid),
@@ -388,6 +391,7 @@ module markab
   return_buffer u_return_buffer (
     .clk               (clk),
     .rst_n             (rst_n_port),
+    .rst_n_pin         (rst_n),
     .scan_en           (scan_en),
     .push              (response_push),
     .push_rejected     (response_rejected),

@@ -4,6 +4,7 @@ module read_queue
 (
   input  logic                              clk,
   input  logic                              rst_n,
+  input  logic                              rst_n_pin,  // reset pin, for the checks only
   input  logic                              scan_en,
   input  logic                              offer_open,     // scheduler seen idle after reset
 
@@ -224,6 +225,6 @@ module read_queue
   end
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) push |-> space);
+  assert property (@(posedge clk) disable iff (rst_n_pin !== 1'b1 || rst_n !== 1'b1) push |-> space);
 
 endmodule

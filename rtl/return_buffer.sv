@@ -4,6 +4,7 @@ module return_buffer
 (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        rst_n_pin,  // reset pin, for the checks only
   input  logic                        scan_en,
 
   // ALLOCATION IN RESPONSE ORDER
@@ -252,8 +253,8 @@ module return_buffer
   assign beat_valid = capture_valid & ~lost;
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) ~(write_valid & read_enable & (write_row == read_address)));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) push |-> space);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) completion_valid |-> ~slot_ready[completion_slot]);
+  assert property (@(posedge clk) disable iff (rst_n_pin !== 1'b1 || rst_n !== 1'b1) ~(write_valid & read_enable & (write_row == read_address)));
+  assert property (@(posedge clk) disable iff (rst_n_pin !== 1'b1 || rst_n !== 1'b1) push |-> space);
+  assert property (@(posedge clk) disable iff (rst_n_pin !== 1'b1 || rst_n !== 1'b1) completion_valid |-> ~slot_ready[completion_slot]);
 
 endmodule
