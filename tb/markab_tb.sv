@@ -208,6 +208,8 @@ module markab_tb;
   int          host_gap_percent;
   int          host_gap_max;
   int          response_ready_percent;
+  int          response_pause;   // cycles without host_rsp_ready after each response
+  int          response_resume;
   logic [7:0]  next_tag;
   int          request_sequence;
   int          host_stall_cycles;
@@ -288,6 +290,8 @@ module markab_tb;
   int      sched_hold_until;
   int      sched_max_outstanding;
   int      sched_write_spacing;
+  logic [7:0] sched_write_hold;   // banks whose candidates are not granted
+  bit      sched_read_hold;
   bit      idle_hold;
   int      last_write_grant;
   logic [2:0] last_grant_bank;
@@ -312,6 +316,20 @@ module markab_tb;
   int           same_bank_writes; // write grants two cycles apart to one bank
   int           prompt_reads;     // read grants in the cycle the read was taken
   int           last_write_bank_cycle[8];
+
+  // OCCUPANCY AND URGENT HINTS
+  // A beat taken and not yet seen on the DFI may hold an entry, so the sum per partition bounds
+  // the entries in use from above.
+  int           pending_beats[bit [24:0]];
+  int           partition_pending[4];
+  int           pending_peak_last[8];    // peak of the partition's bound since the bank's last grant
+  int           pending_peak_before[8];  // and since the grant before it
+  int           urgent_expected[8];      // -1 open, else the flag that new candidates of bank b show
+  int           offer_floor[8];          // no new candidate on bank b before this cycle
+  int           urgent_until;            // last cycle in which urgent_expected holds
+  int           urgent_checks;
+  int           urgent_seen;
+  int           partition_reads[4];      // reads forwarded to each partition since reset
 
   // PHY AND DRAM MODEL
   typedef enum int {ISSUE_READ, ISSUE_RMW, ISSUE_DISCARD} issue_kind_t;
@@ -455,6 +473,25 @@ module markab_tb;
 
   function automatic void forget(logic [24:0] burst);
     golden_unknown[burst] = 1;
+  endfunction
+
+  function automatic void set_pending(logic [24:0] burst, int count);
+    int partition;
+    partition = int'(burst[22:21]);
+    if (!pending_beats.exists(burst))
+      pending_beats[burst] = 0;
+    partition_pending[partition] += count - pending_beats[burst];
+    pending_beats[burst] = count;
+  endfunction
+
+  function automatic bit read_pending(logic [24:0] burst);
+    foreach (reads_waiting[i])
+      if (reads_waiting[i].burst == burst)
+        return 1;
+    foreach (reads_taken[i])
+      if (reads_taken[i].burst == burst)
+        return 1;
+    return 0;
   endfunction
 
   // DRAM ACCESS
@@ -874,6 +911,7 @@ module markab_tb;
           forget(burst);
         end else begin
           version_written[burst] = found;
+          set_pending(burst, latest - found);
           while (version_base[burst] < found) begin
             void'(versions[burst].pop_front());
             void'(version_enables[burst].pop_front());
@@ -999,6 +1037,15 @@ module markab_tb;
     model_flush_delay = 8'd32;
     count_events.delete();
     log_records.delete();
+    pending_beats.delete();
+    for (int p = 0; p < 4; p++) begin
+      partition_pending[p] = 0;
+      partition_reads[p] = 0;
+    end
+    for (int b = 0; b < 8; b++) begin
+      pending_peak_last[b] = 0;
+      pending_peak_before[b] = 0;
+    end
   endfunction
 
   // MONITOR
@@ -1189,10 +1236,18 @@ module markab_tb;
       return;
     end
     reset_window = in_reset || cycle < reset_end + 2;
+    for (int b = 0; b < 8; b++) begin
+      if (partition_pending[b % 4] > pending_peak_last[b])
+        pending_peak_last[b] = partition_pending[b % 4];
+      if (partition_pending[b % 4] > pending_peak_before[b])
+        pending_peak_before[b] = partition_pending[b % 4];
+    end
 
     // Write candidates
     for (int b = 0; b < 8; b++) begin
       burst = {sch_wr_rank[b], 3'(b), sch_wr_row[15*b +: 15], sch_wr_col[6*b +: 6]};
+      if (!reset_window && sch_wr_valid[b] === 1'b1 && (!previous_valid[b] || previous_taken[b]))
+        check_new_candidate(b, burst);
       if (sch_wr_valid[b] === 1'b1 && !offers_allowed && cycle > reset_start + 1)
         fail($sformatf("bank %0d offers a candidate before sch_idle was seen after reset", b));
       if (!reset_window && previous_valid[b] && !previous_taken[b]) begin
@@ -1252,8 +1307,11 @@ module markab_tb;
         last_write_bank_cycle[bank] = cycle;
       if (trace)
         $display("trace %0d: grant bank %0d rmw %b, burst %07h, taken %b", cycle, bank, sch_wgnt_rmw, burst, taken);
-      if (taken)
+      if (taken) begin
         previous_taken[bank] = 1'b1;
+        pending_peak_before[bank] = pending_peak_last[bank];
+        pending_peak_last[bank] = partition_pending[bank[1:0]];
+      end
       if (!taken)
         count_unordered(REG_COUNT_IGNORED_GRANT, cycle);
       if (!sch_wgnt_rmw) begin
@@ -1295,6 +1353,35 @@ module markab_tb;
     previous_read_valid = sch_rd_valid === 1'b1;
     previous_read_ready = sch_rd_ready;
     previous_read_burst = read_burst;
+  endfunction
+
+  // The candidate now on the port was picked after the grant before the bank's last one, because a
+  // bank keeps at most two candidates offered. Its urgent flag is checked where that window leaves
+  // no doubt.
+  function automatic void check_new_candidate(int b, logic [24:0] burst);
+    bit waits;
+    waits = read_pending(burst);
+    if (trace)
+      $display("trace %0d: candidate bank %0d burst %07h rmw %b urgent %b, read waiting %b, entries in use at most %0d",
+               cycle, b, burst, sch_wr_rmw[b], sch_wr_urgent[b], waits, pending_peak_before[b]);
+    if ($isunknown({sch_wr_rmw[b], sch_wr_urgent[b]}))
+      fail($sformatf("candidate of bank %0d has an unknown rmw or urgent flag", b));
+    if (cycle < offer_floor[b])
+      fail($sformatf("bank %0d offers burst %07h in cycle %0d, before its flush delay allows (cycle %0d)",
+                     b, burst, cycle, offer_floor[b]));
+    if (urgent_expected[b] >= 0 && cycle <= urgent_until) begin
+      urgent_checks++;
+      if (sch_wr_urgent[b] !== 1'(urgent_expected[b]))
+        fail($sformatf("candidate of bank %0d for burst %07h has urgent %b, expected %0d", b, burst,
+                       sch_wr_urgent[b], urgent_expected[b]));
+    end else if (!waits && pending_peak_before[b] <= WRITE_BUFFER_DEPTH - 4) begin
+      urgent_checks++;
+      if (sch_wr_urgent[b] !== 1'b0)
+        fail($sformatf("candidate of bank %0d for burst %07h is urgent with no read waiting and at most %0d entries in use",
+                       b, burst, pending_peak_before[b]));
+    end
+    if (sch_wr_urgent[b] === 1'b1)
+      urgent_seen++;
   endfunction
 
   function automatic void monitor_dfi_read();
@@ -1355,6 +1442,8 @@ module markab_tb;
         end else begin
           golden_write(burst, host_req_addr[4], host_req_wdata, host_req_be);
           written_since_reset[burst] = 1;
+          if (host_req_be != 16'h0)
+            set_pending(burst, (pending_beats.exists(burst) ? pending_beats[burst] : 0) + 1);
           if (measure_writes) begin
             if (write_beats == 0)
               write_first = cycle;
@@ -1374,6 +1463,7 @@ module markab_tb;
         end else begin
           response.golden = golden_of(burst);
           response.golden_known = known(burst);
+          partition_reads[burst[22:21]]++;
           responses[response_tail] = response;
           reads_waiting.push_back('{burst: burst, response_id: response_tail, stray: 0,
                                     fault_id: host_current.fault_id});
@@ -1536,6 +1626,7 @@ module markab_tb;
       default: ;
     endcase
     if (last) begin
+      response_resume = cycle + 1 + response_pause;
       responses.delete(response_head);
       response_head++;
       response_beat = 0;
@@ -1556,7 +1647,7 @@ module markab_tb;
   end
 
   function automatic void drive_host();
-    host_rsp_ready = chance(response_ready_percent);
+    host_rsp_ready = chance(response_ready_percent) && cycle >= response_resume;
     if (host_busy)
       return;
     if (host_gap > 0) begin
@@ -1675,7 +1766,7 @@ module markab_tb;
     // A registered scheduler sees the ports of the previous cycle. A candidate seen there is still on
     // the port unless it was granted in that cycle, and a read is known only once it was taken.
     for (int b = 0; b < 8; b++) begin
-      seen[b] = sched_registered ? previous_valid[b] === 1'b1 && !previous_taken[b] : valid_now[b];
+      seen[b] = (sched_registered ? previous_valid[b] === 1'b1 && !previous_taken[b] : valid_now[b]) && !sched_write_hold[b];
       seen_rmw[b] = sched_registered ? previous_rmw[b] === 1'b1 : sch_wr_rmw[b] === 1'b1;
     end
     if (sched_registered)
@@ -1713,7 +1804,8 @@ module markab_tb;
           read_type = 1;
         end
       end
-      if (!read_type && available > 0 && outstanding < sched_max_outstanding && chance(sched_read_percent)) begin
+      if (!read_type && !sched_read_hold && available > 0 && outstanding < sched_max_outstanding
+          && chance(sched_read_percent)) begin
         sch_rgnt_valid = 1'b1;
         read_type = 1;
       end
@@ -1960,9 +2052,13 @@ module markab_tb;
     while (quiet < int'(model_flush_delay) + 48) begin
       if (phy_queue.size() == 0 && !phy_second_owed && write_expects.size() == 0 && !write_second_owed
           && sch_wr_valid === 8'h00 && sch_rd_valid === 1'b0 && reads_taken.size() == 0 && fill_bad.num() == 0
-          && sched_actions.size() == 0 && undrained() == 0 && response_head == response_tail)
+          && sched_actions.size() == 0 && response_head == response_tail)
         quiet++;
       else
+        quiet = 0;
+
+      // The golden memory is scanned only at the end of a quiet spell, because the scan is long.
+      if (quiet == int'(model_flush_delay) + 48 && undrained() != 0)
         quiet = 0;
       if (cycle - start > limit) begin
         fail($sformatf("not drained after %0d cycles: %0d bursts with writes not in the DRAM, %0d issues owed, candidates %b",
@@ -2016,6 +2112,7 @@ module markab_tb;
     host_gap_percent = 0;
     host_gap_max = 4;
     response_ready_percent = 100;
+    response_pause = 0;
     sched_enabled = 1;
     sched_grant_percent = 100;
     sched_read_percent = 100;
@@ -2025,6 +2122,8 @@ module markab_tb;
     sched_hold_until = 0;
     sched_max_outstanding = 24;
     sched_write_spacing = 2;
+    sched_write_hold = 8'h00;
+    sched_read_hold = 0;
     idle_hold = 0;
     phy_latency = 12;
     phy_jitter = 0;
@@ -2066,6 +2165,7 @@ module markab_tb;
     response_stalled = 0;
     response_second_owed = 0;
     last_response_stall = 0;
+    response_resume = 0;
     last_write_grant = -100;
     last_grant_bank = 3'd0;
     previous_valid = 8'h00;
@@ -2085,8 +2185,20 @@ module markab_tb;
     prompt_reads = 0;
     previous_taken_last = 8'h00;
     previous_fields_defined = 8'h00;
-    for (int b = 0; b < 8; b++)
+    for (int b = 0; b < 8; b++) begin
       last_write_bank_cycle[b] = -100;
+      pending_peak_last[b] = 0;
+      pending_peak_before[b] = 0;
+      urgent_expected[b] = -1;
+      offer_floor[b] = 0;
+    end
+    for (int p = 0; p < 4; p++) begin
+      partition_pending[p] = 0;
+      partition_reads[p] = 0;
+    end
+    urgent_until = 0;
+    urgent_checks = 0;
+    urgent_seen = 0;
     phy_driven = PHY_IDLE;
     phy_second_owed = 0;
     phy_first_cycle = 0;
@@ -2272,10 +2384,236 @@ module markab_tb;
     read_burst(burst);
   endfunction
 
+  task automatic set_flush_delay(int value);
+    int previous;
+    previous = int'(model_flush_delay);
+    config_write(REG_FLUSH_DELAY, 32'(value));
+    wait_sent();
+    // The partition changes its tick period at its next tick, so entries allocated from here on
+    // see only the new value.
+    step((previous + 3) / 4 + 8);
+  endtask
+
+  function automatic void expect_urgent(int value, int last_cycle);
+    for (int b = 0; b < 8; b++)
+      urgent_expected[b] = value;
+    urgent_until = last_cycle;
+  endfunction
+
+  function automatic logic [15:0] partial_enables();
+    logic [15:0] enables;
+    enables = 16'(random_below(65536));
+    return enables == 16'hFFFF ? 16'h7FFF : enables;
+  endfunction
+
+  task automatic wait_burst_written(logic [24:0] burst, int limit = 3000);
+    int start;
+    start = cycle;
+    while (response_head != response_tail || (pending_beats.exists(burst) && pending_beats[burst] != 0)) begin
+      if (cycle - start > limit) begin
+        fail($sformatf("writes of burst %07h not drained after %0d cycles", burst, limit));
+        dump_state();
+        end_run();
+      end
+      step();
+    end
+  endtask
+
+  // ENTRY SWEEPS
+  // Each sweep puts every entry of a partition through one path, whichever entry the partition
+  // allocates next.
+
+  // All entries at once wait for a read taken before their write, and none may be offered until
+  // the reads are issued.
+  task automatic recorded_read_sweep(int partition);
+    logic [24:0] burst;
+    sched_write_hold = 8'hFF;
+    sched_read_hold = 1;
+    offer_floor[partition] = 32'h7FFF_FFFF;
+    offer_floor[partition + 4] = 32'h7FFF_FFFF;
+    for (int i = 0; i < WRITE_BUFFER_DEPTH; i++) begin
+      burst = random_burst(i % 2 == 0 ? partition : partition + 4);
+      read_burst(burst);
+      write_burst(burst, random256());
+    end
+    wait_sent();
+    step(30);
+    offer_floor[partition] = 0;
+    offer_floor[partition + 4] = 0;
+    sched_write_hold = 8'h00;
+    sched_read_hold = 0;
+    wait_drained();
+  endtask
+
+  // Waves of three entries of one burst climb through the table: an offered older entry, a
+  // younger one behind it that a read waits on, and a third behind both. Ungranted single-beat
+  // fillers in the other bank keep the freed entries in use. With below, a spacer burst is granted
+  // just before the second beat, so that the younger entry lands below the older one. Its two-beat
+  // bursts would split in a nearly full partition, so those waves stop at 28 entries.
+  task automatic older_entry_waves(int partition, bit below);
+    logic [24:0] burst;
+    int          bank;
+    int          filler_bank;
+    bank = partition;
+    filler_bank = partition + 4;
+    set_flush_delay(below ? 255 : 0);
+    sched_write_hold = 8'h00;
+    sched_write_hold[filler_bank] = 1'b1;
+    for (int wave = 0; wave < WRITE_BUFFER_DEPTH - (below ? 6 : 2); wave++) begin
+      burst = random_burst(bank);
+      sched_write_hold[bank] = 1'b1;
+
+      // A spare read in some waves keeps the slot that the third entry records apart from the
+      // entry's own number in its lowest bit.
+      if ((partition_reads[partition] % 2) == (wave % 2))
+        read_burst(random_burst(filler_bank));
+      if (below) begin
+        write_burst(random_burst(bank), random256());
+        wait_sent();
+        wait_candidate(bank, 1'b0);
+        write_burst(burst, random256());
+        wait_sent();
+        push_action(ACTION_WRITE_TAKE, bank);
+        wait_actions();
+        step(6);
+        wait_candidate(bank, 1'b0);
+      end else begin
+        write_beat(burst, 1'b0, random128(), 16'hFFFF);
+        wait_sent();
+        wait_candidate(bank, 1'b1);
+      end
+      write_beat(burst, 1'b1, random128(), partial_enables());
+      read_burst(burst);
+      write_burst(burst, random256());
+      wait_sent();
+      step(8);
+      sched_write_hold[bank] = 1'b0;
+      wait_burst_written(burst);
+
+      write_beat(random_burst(filler_bank), 1'b0, random128(), 16'hFFFF);
+      wait_sent();
+    end
+    sched_write_hold = 8'h00;
+    wait_drained();
+    set_flush_delay(32);
+  endtask
+
+  // Every entry of every partition takes a fill. The half-0 beats come first, so that all entries
+  // are in use before any is written, then the half-1 beats. Partial entries of a full partition
+  // are eligible at once, and with FLUSH_DELAY at 255 and no reads that is the only reason, so
+  // every candidate offered while the grants are held must be urgent.
+  task automatic fill_sweep(logic [15:0] enables, bit bad_fills);
+    logic [24:0] bursts[$];
+    int          start;
+    int          word;
+    set_flush_delay(255);
+    sched_write_hold = 8'hFF;
+    start = cycle;
+    expect_urgent(1, start + 3 * 64);
+    for (int i = 0; i < 4 * WRITE_BUFFER_DEPTH; i++) begin
+      bursts.push_back(random_burst(i % 8));
+      write_beat(bursts[i], 1'b0, random128(), bad_fills ? partial_enables() : enables);
+      if (bad_fills) begin
+        word = random_below(4);
+        fill_faults.push_back(flip_fault(word, random_below(32), word, 32 + random_below(32)));
+      end
+    end
+    wait_sent();
+    foreach (bursts[i])
+      write_beat(bursts[i], 1'b1, random128(), bad_fills ? partial_enables() : enables);
+    step(40);
+    expect_urgent(-1, 0);
+    sched_write_hold = 8'h00;
+    wait_drained();
+    fill_faults.delete();
+    set_flush_delay(32);
+  endtask
+
+  // No partial entry may be offered earlier than 3Q + 1 cycles after its last write, with
+  // Q = ceil(FLUSH_DELAY / 4). The partitions hold 28 entries each, so none is nearly full.
+  task automatic flush_floor_sweep();
+    int start;
+    set_flush_delay(255);
+    start = cycle;
+    for (int b = 0; b < 8; b++)
+      offer_floor[b] = start + 3 * 64 + 3;
+    for (int i = 0; i < 4 * (WRITE_BUFFER_DEPTH - 4); i++)
+      write_beat(random_burst(i % 8), 1'(random_below(2)), random128(), partial_enables());
+    wait_sent();
+    wait_drained();
+    for (int b = 0; b < 8; b++)
+      offer_floor[b] = 0;
+    set_flush_delay(32);
+  endtask
+
+  // The read that waits on a partial entry is the only reason for it to be eligible, so its RMW
+  // and write candidates must be urgent. Entries flushed at once with no read must not be.
+  task automatic urgent_cases();
+    logic [24:0] bursts[$];
+    wait_drained();
+    set_flush_delay(255);
+    expect_urgent(1, cycle + 3 * 64);
+    for (int b = 0; b < 8; b++) begin
+      bursts.push_back(random_burst(b));
+      write_beat(bursts[b], 1'(b % 2), random128(), 16'h0FF0);
+      read_burst(bursts[b]);
+    end
+    wait_responses();
+    expect_urgent(-1, 0);
+    set_flush_delay(0);
+    expect_urgent(0, 32'h7FFF_FFFF);
+    for (int b = 0; b < 8; b++)
+      write_beat(random_burst(b), 1'(b % 2), random128(), 16'hF00F);
+    wait_drained();
+    expect_urgent(-1, 0);
+    set_flush_delay(32);
+  endtask
+
+  // Column of folded address bit index in the parity-check matrix of word w.
+  function automatic logic [7:0] address_column(int word, int index);
+    logic [26:0] named;
+    for (int value = 1; value < 256; value++) begin
+      named = address_match(2'(word), 8'(value));
+      if (named[index])
+        return 8'(value);
+    end
+    return 8'h00;
+  endfunction
+
+  // Every folded address bit is named in every word position, by check bits flipped with the
+  // bit's own column, and the four newest log records must name it.
+  task automatic address_bit_sweep(logic [24:0] bursts[$]);
+    fault_t      fault;
+    logic [7:0]  column;
+    logic [24:0] burst;
+    decoded_t    decoded;
+    int          index;
+    for (int k = 0; k < 27; k++) begin
+      burst = bursts[k % bursts.size()];
+      fault = no_fault();
+      for (int w = 0; w < 4; w++) begin
+        index = (k + 7 * w) % 27;
+        column = address_column(w, index);
+        fault.flips[72*w + 64 +: 8] = column;
+        decoded = decode_word(dram_word(burst, 2'(w)) ^ {column, 64'h0}, 2'(w), burst, model_fold);
+        if (decoded.word_class != CLASS_ADDRESS || decoded.address_bit != 5'(index))
+          fail($sformatf("bench: column %02h of word %0d does not name folded bit %0d", column, w, index));
+      end
+      read_faults.push_back(fault);
+      read_expect(burst, STATUS_UNCORRECTABLE);
+      for (int i = REG_LOG; i < REG_LOG + 8; i++)
+        config_read(i);
+    end
+    wait_responses();
+    step(40);
+    check_counters();
+  endtask
+
   // SMOKE
   task automatic run_smoke();
     logic [24:0] bursts[$];
     logic [24:0] burst;
+    int          owed_max;
     zero_power_up = 1;
     replay_host_sequence();
     for (int b = 0; b < 8; b++) begin
@@ -2297,6 +2635,29 @@ module markab_tb;
     config_expect(REG_COUNT_CORRECTED, 32'd0);
     config_expect(REG_COUNT_IGNORED_GRANT, 32'd0);
     config_read(REG_LOG_COUNT);
+
+    // Reads against a full return buffer for more than one turn of its slots. Once it is full,
+    // the host takes one response and then waits, so the read that takes the freed slot has
+    // completed before the next response leaves.
+    wait_responses();
+    response_ready_percent = 0;
+    for (int i = 0; i < 2 * RETURN_BUFFER_BURSTS + 16; i++)
+      read_burst(bursts[i % bursts.size()]);
+    wait_host_stalled(20);
+    owed_max = response_tail - response_head;
+    response_ready_percent = 100;
+    response_pause = 40;
+    wait_sent();
+    response_pause = 0;
+    wait_responses();
+    $display("return buffer: %0d responses owed when the host port stalled", owed_max);
+
+    // One read at a time through every slot
+    for (int i = 0; i < RETURN_BUFFER_BURSTS + 2; i++) begin
+      read_burst(bursts[i % bursts.size()]);
+      wait_responses();
+      step(4);
+    end
   endtask
 
   // The reference model's host sequence, with its expected response beats. It assumes DRAM that holds
@@ -2392,6 +2753,13 @@ module markab_tb;
     wait_drained();
     sched_grant_percent = 100;
     sched_read_percent = 100;
+
+    // Every entry of every partition behind a read and behind an older entry of its burst
+    for (int partition = 0; partition < 4; partition++) begin
+      recorded_read_sweep(partition);
+      older_entry_waves(partition, 0);
+      older_entry_waves(partition, 1);
+    end
 
     // Counterexamples of the protocol models
     protocol_cases();
@@ -2570,6 +2938,13 @@ module markab_tb;
       write_burst(random_burst(i % 2 == 0 ? 1 : 3), random256());
     wait_drained();
 
+    // Fills into every entry, with byte enables alternating so that each byte comes from the host
+    // in one sweep and from the fill in the other, then bad fills under random enables
+    fill_sweep(16'h5555, 0);
+    fill_sweep(16'hAAAA, 0);
+    fill_sweep(16'h0000, 1);
+    flush_floor_sweep();
+
     // Merges, flush delays and fills against host writes in one partition
     for (int i = 0; i < 6; i++)
       pool.push_back(random_burst(i % 2 == 0 ? 2 : 6));
@@ -2684,6 +3059,9 @@ module markab_tb;
     wait_actions();
     wait_drained();
 
+    // Urgent flag of a candidate that a read waits on, and of one that none does
+    urgent_cases();
+
     // A long hold while one partition fills up
     sched_hold_until = cycle + 400;
     urgent_cycles = 0;
@@ -2712,6 +3090,7 @@ module markab_tb;
                      fresh_grants, same_bank_writes, prompt_reads));
     $display("%0d grants in a candidate's first cycle, %0d write grants two cycles apart to one bank, %0d reads granted as taken",
              fresh_grants, same_bank_writes, prompt_reads);
+    $display("urgent flag checked on %0d candidates, set on %0d", urgent_checks, urgent_seen);
     wait_drained();
     step(40);
     check_counters();
@@ -2813,6 +3192,9 @@ module markab_tb;
     wait_responses();
     step(40);
     check_counters();
+
+    // Every folded address bit in every word position
+    address_bit_sweep(bursts);
 
     // Code vectors of the reference model
     code_vectors();
@@ -3048,6 +3430,21 @@ module markab_tb;
     step(40);
     config_expect(REG_LOG_COUNT, 32'd8);
     check_counters();
+
+    // Poison with folding disabled, from write grants with nothing to grant and from a bad fill
+    // word (data bits 0 and 3 give syndrome 0x09)
+    wait_drained();
+    for (int b = 0; b < 8; b += 3) begin
+      push_action(ACTION_WRITE_EMPTY, b);
+      wait_actions();
+      step(4);
+    end
+    wait_drained();
+    fill_faults.push_back(flip_fault(0, 0, 0, 3));
+    write_beat(bursts[7], 1'b0, random128(), 16'h000F);
+    wait_drained();
+    expect_poisoned(bursts[7], 4'b0001);
+    read_expect(bursts[7], STATUS_UNCORRECTABLE);
 
     // Reset returns every register to its reset value and unlocks folding
     wait_drained();
