@@ -234,3 +234,10 @@ ci:
 	THREADS=$(THREADS) scripts/ci.sh
 
 .PHONY: ci
+
+# PROTOCOL MODELS
+# Outside CI. Needs the Debian package rumur.
+model:
+	$(MAKE) -C model murphi
+
+.PHONY: model

@@ -5,47 +5,74 @@ cd "$(dirname "$0")/.."
 
 THREADS=${THREADS:-8}
 LOGS=build/ci
+rm -rf "$LOGS"
 mkdir -p "$LOGS"
-passed=0
-failed=0
-failures=()
 
+# A step writes its log and its verdict; the verdicts are gathered at the end.
 step() {
     local name=$1
     shift
     local start=$SECONDS
     if "$@" > "$LOGS/$name.log" 2>&1; then
-        passed=$((passed + 1))
-        echo "PASS  $name ($((SECONDS - start)) s)"
+        echo "PASS  $name ($((SECONDS - start)) s)" > "$LOGS/$name.verdict"
     else
-        failed=$((failed + 1))
-        failures+=("$name")
-        echo "FAIL  $name ($((SECONDS - start)) s)"
-        tail -25 "$LOGS/$name.log" | sed 's/^/      /'
+        echo "FAIL  $name ($((SECONDS - start)) s)" > "$LOGS/$name.verdict"
     fi
 }
 
-# A sign-off run passes here when its verdict is PARTIAL or OPEN, never FAIL or ERROR.
-signoff_step() {
-    signoff run "$@" -j "$THREADS"
-}
+# SPLIT OF THE CORES
+# The two function runs and the layout chain go side by side.
+TOP_CORES=$(( THREADS * 2 / 5 > 1 ? THREADS * 2 / 5 : 1 ))
+PARTITION_CORES=$(( THREADS / 4 > 1 ? THREADS / 4 : 1 ))
+LAYOUT_THREADS=$(( THREADS - TOP_CORES - PARTITION_CORES > 1 ? THREADS - TOP_CORES - PARTITION_CORES : 1 ))
+FUNCTION_CHECKS=lock,design,bench,coverage,mutants
 
 # MODEL AND CODE
-step code-generated   make -C model code
-step code-tests       make -C model test
-step code-package     make -C model package THREADS="$THREADS"
+step code-generated make -C model code
+step code-tests     make -C model test
+step code-package   make -C model package THREADS="$THREADS"
 
 # FUNCTION
-step function-write_buffer signoff_step signoff/write_buffer.toml --only lock,design,bench --out build/ci/signoff-write_buffer-function
-step function-markab       signoff_step signoff/markab.toml --only lock,design,bench --out build/ci/signoff-markab-function
+step function-markab signoff run signoff/markab.toml --only "$FUNCTION_CHECKS" \
+    --out build/ci/signoff-markab-function -j "$TOP_CORES" &
+step function-write_buffer signoff run signoff/write_buffer.toml --only "$FUNCTION_CHECKS" \
+    --out build/ci/signoff-write_buffer-function -j "$PARTITION_CORES" &
 
 # LAYOUT THROUGH PLACEMENT, EQUIVALENCE AND EARLY SIGN-OFF
-step place-write_buffer      make place-write_buffer THREADS="$THREADS"
-step floorplan-write_buffer  make check-floorplan THREADS="$THREADS"
-step floorplan-bad-case      make check-floorplan-fails THREADS="$THREADS"
-step equiv-write_buffer      make equiv-write_buffer THREADS="$THREADS"
-step early-write_buffer      make early-write_buffer THREADS="$THREADS"
-step early-markab            make early-markab THREADS="$THREADS"
+layout_chain() {
+    step place-write_buffer     make place-write_buffer THREADS="$LAYOUT_THREADS"
+    step floorplan-write_buffer make check-floorplan THREADS="$LAYOUT_THREADS"
+    step floorplan-bad-case     make check-floorplan-fails THREADS="$LAYOUT_THREADS"
+    step equiv-write_buffer     make equiv-write_buffer THREADS="$LAYOUT_THREADS"
+    step early-write_buffer     make early-write_buffer THREADS="$LAYOUT_THREADS"
+    step early-markab           make early-markab THREADS="$LAYOUT_THREADS"
+}
+layout_chain &
+
+wait
+
+# VERDICTS
+passed=0
+failed=0
+failures=()
+for name in code-generated code-tests code-package function-markab function-write_buffer \
+    place-write_buffer floorplan-write_buffer floorplan-bad-case equiv-write_buffer \
+    early-write_buffer early-markab; do
+    if [ ! -f "$LOGS/$name.verdict" ]; then
+        echo "FAIL  $name (no verdict)"
+        failed=$((failed + 1))
+        failures+=("$name")
+        continue
+    fi
+    cat "$LOGS/$name.verdict"
+    if grep -q '^PASS' "$LOGS/$name.verdict"; then
+        passed=$((passed + 1))
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        tail -25 "$LOGS/$name.log" | sed 's/^/      /'
+    fi
+done
 
 echo
 if [ "$failed" -gt 0 ]; then
