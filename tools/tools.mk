@@ -35,3 +35,10 @@ equivalence = cd "$$(realpath $(2))" && \
 	sed -e "s|@DESIGN@|$(1)|g" -e "s|@LIBERTY@|$(call yaml_list,$(SLOW_LIBS))|" \
 	    -e "s|@THREADS@|$(THREADS)|" $(CURDIR)/tools/equivalence.yml > job.yml && \
 	eqcheck --config job.yml > eqcheck.out 2>&1 || { tail -5 eqcheck.out; exit 1; }
+
+# GDS
+# $(call stream_gds,database,gds,cell and block gds files,macro lefs,log,more options)
+stream_gds = mkdir -p $(dir $(2)) $(dir $(5)) && \
+	DATABASE=$(1) GDS=$(2) GDS_FILES="$(3)" MACRO_LEFS="$(4)" GDS_OPTIONS="$(6)" \
+	laypnr -threads $(THREADS) -no_splash -exit tools/stream_gds.tcl > $(5) 2>&1 \
+	|| { tail -20 $(5); exit 1; }
