@@ -1,10 +1,15 @@
 include = "signoff/write_buffer.limits.toml"
 design = "designs/write_buffer.json"
+patience = 2
+
+# A second build folder can be judged with -D build=FOLDER.
+[vars]
+build = "build"
 
 [files]
-synth = "build/write_buffer/synth/write_buffer.v"
-def = "build/write_buffer/final/write_buffer.def"
-gds = "build/write_buffer/final/write_buffer.gds"
+synth = "$build/write_buffer/synth/write_buffer.v"
+def = "$build/write_buffer/final/write_buffer.def"
+gds = "$build/write_buffer/final/write_buffer.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
@@ -34,8 +39,20 @@ output_pct = [0.0, 40.0]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
+# Entry numbers on the ports carry six bits for depths up to 48, and a depth of 32 reads
+# only five.
+[[allow]]
+what = "unread_input"
+names = ["fill_entry[5]", "gnt_entry[5]"]
+reason = "entry ports are six bits wide for depths up to 48, and the chosen depth of 32 reads the low five"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched after placement, so the RTL ties the scan outputs low"
+
+# The extra rules run on one core and take most of an hour at this size; a release run of
+# over 10,000 cells leaves them out too.
+[decks]
+extra_rules = false

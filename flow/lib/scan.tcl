@@ -52,13 +52,37 @@ proc stitch_scan_chains {pattern chains {in_port scan_in} {out_port scan_out} {f
     set total [llength $flops]
     if {$total < $chains} { error "only $total scan flops for $chains chains" }
 
+    # Each chain ends on the flop nearest its scan output, which is then a short path in the
+    # functional mode too. Otherwise the output would be driven from the far end of the
+    # chain's band of rows.
+    set last {}
+    for {set chain 0} {$chain < $chains} {incr chain} {
+        set port [$block findBTerm "$out_port\[[expr {$first + $chain}]\]"]
+        lassign [port_location $port] port_x port_y
+        set nearest -1
+        set best Inf
+        set index 0
+        foreach inst $flops {
+            lassign [$inst getLocation] x y
+            set distance [expr {abs($x - $port_x) + abs($y - $port_y)}]
+            if {$distance < $best} {
+                set best $distance
+                set nearest $index
+            }
+            incr index
+        }
+        lappend last [lindex $flops $nearest]
+        set flops [lreplace $flops $nearest $nearest]
+    }
+    set total [llength $flops]
+
     set lengths {}
     for {set chain 0} {$chain < $chains} {incr chain} {
         set start [expr {$chain * $total / $chains}]
         set end [expr {($chain + 1) * $total / $chains - 1}]
         set index [expr {$first + $chain}]
         set previous [[$block findBTerm "$in_port\[$index\]"] getNet]
-        foreach inst [lrange $flops $start $end] {
+        foreach inst [concat [lrange $flops $start $end] [list [lindex $last $chain]]] {
             set scd [$inst findITerm SCD]
             if {[$scd getNet] ne "NULL"} { $scd disconnect }
             $scd connect $previous
@@ -72,9 +96,15 @@ proc stitch_scan_chains {pattern chains {in_port scan_in} {out_port scan_out} {f
         remove_constant_driver [$out getNet]
         $out disconnect
         $out connect $previous
-        lappend lengths [expr {$end - $start + 1}]
+        lappend lengths [expr {$end - $start + 2}]
     }
     return $lengths
+}
+
+# The middle of a port's first pin, in database units.
+proc port_location {bterm} {
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
 # Removes the tie cell, and the buffers behind it, that drove a scan output that the RTL

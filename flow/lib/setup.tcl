@@ -16,15 +16,21 @@ set sram_lef $sram_views/lef/$sram_master.lef
 set cell_corner {slow slow_1p08V_125C typical typ_1p20V_25C fast fast_1p32V_m40C}
 set sram_corner {slow slow_1p08V_125C typical typ_1p20V_25C fast fast_1p32V_m55C}
 
-# Reads the technology, cells, SRAM and any hardened blocks, and the Liberty of one corner.
-proc read_views {corner {blocks {}}} {
+# Reads the technology, cells, SRAM and any hardened blocks, and the Liberty of one corner or
+# of several, each as a corner of its own.
+proc read_views {corners {blocks {}}} {
     read_lef $::tech_lef
     read_lef $::cell_lef
     read_lef $::sram_lef
     foreach block $blocks { read_lef $::env(BLOCK_VIEWS)/$block.lef }
-    read_liberty $::platform/lib/sg13g2_stdcell_[dict get $::cell_corner $corner].lib
-    read_liberty $::sram_views/lib/${::sram_master}_[dict get $::sram_corner $corner].lib
-    foreach block $blocks { read_liberty $::env(BLOCK_VIEWS)/${block}_$corner.lib }
+    set option {}
+    if {[llength $corners] > 1} { define_corners {*}$corners }
+    foreach corner $corners {
+        if {[llength $corners] > 1} { set option [list -corner $corner] }
+        read_liberty {*}$option $::platform/lib/sg13g2_stdcell_[dict get $::cell_corner $corner].lib
+        read_liberty {*}$option $::sram_views/lib/${::sram_master}_[dict get $::sram_corner $corner].lib
+        foreach block $blocks { read_liberty {*}$option $::env(BLOCK_VIEWS)/${block}_$corner.lib }
+    }
     set_dont_use $::env(DONT_USE)
 }
 
@@ -71,6 +77,13 @@ proc set_wire_values {} {
     source $::platform/setRC.tcl
 }
 
+# Parasitics of the routed wires, extracted by the platform's rules and handed to the timer.
+proc annotate_extracted {spef} {
+    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+    write_spef $spef
+    read_spef $spef
+}
+
 # Tracks on the cells' grid: 0.48 um across and 0.42 um along the rows up to Metal5,
 # which the layers' own pitches miss.
 proc make_platform_tracks {} {
@@ -79,4 +92,43 @@ proc make_platform_tracks {} {
     }
     make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
     make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+}
+
+# Scan enable is held in every mode, so its own paths are never timed at sign-off. The layout
+# frees it, so that its net gets a buffer tree and the shift paths through the scan inputs get
+# hold repair. Its own paths get five periods, as it settles within one period of the shift
+# clock, so that no repair is spent on them.
+proc free_scan_enable {} {
+    unset_case_analysis [get_ports scan_en]
+    set_input_delay -clock clk 0.0 [get_ports scan_en]
+    set_multicycle_path -setup 5 -from [get_ports scan_en]
+    set_multicycle_path -hold 4 -from [get_ports scan_en]
+}
+
+# Constraints once the clock tree stands: port budgets then count from the registers' mean
+# clock arrival.
+proc read_constraints_after_tree {file} {
+    set ::clock_tree_built 1
+    read_constraints $file
+    set_propagated_clock [all_clocks]
+    free_scan_enable
+}
+
+# Global routing capacity left out on each layer, for the detailed router's room at pins and
+# vias.
+proc set_layer_adjustments {adjustments} {
+    foreach {layer share} $adjustments { set_global_routing_layer_adjustment $layer $share }
+}
+
+# Timing at every corner loaded, with the worst paths of each kind.
+proc report_timing_summary {report} {
+    report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 > $report
+    report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 3 >> $report
+    report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+    report_clock_skew -digits 3 >> $report
+    report_wns -digits 3 >> $report
+    report_tns -digits 3 >> $report
+    report_worst_slack -max -digits 3 >> $report
+    report_worst_slack -min -digits 3 >> $report
+    report_design_area >> $report
 }

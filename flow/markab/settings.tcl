@@ -20,9 +20,37 @@ set south_pins {{host_req_*} {host_rsp_*} {sch_*} {rst_n scan_*}}
 set west_pins {{link_in_*}}
 set east_pins {{link_out_*}}
 
+# CLOCK TREE
+# The cells' fanout limit of 8 holds on clock nets too, so a leaf buffer drives at most
+# eight registers.
+set cts_cluster_size 8
+set cts_max_skew 0.15
+
+# REPAIR
+# Sign-off read the top level's setup up to 0.45 ns below the flow's last report, on the
+# spine's long wires, so repair aims higher here than in the partition.
+set setup_margin 0.5
+# Sign-off extracts the slow corner with 1.12 times the capacitance of the rules that the
+# flow uses, and the routed load of the spine's long wires came out up to 30% above the
+# estimates. Slew and load limits therefore keep a quarter in hand, and long wires are cut
+# into pieces that a small buffer can drive whatever the estimate.
+set limit_margin 25
+set max_wire_length 500
+# The SRAMs' hold checks need the larger margin at the fast corner.
+set hold_margin 0.1
+set repair_corners {slow fast}
+
 # ROUTING
 set signal_layers Metal2-TopMetal1
 set top_signal_layer TopMetal1
+# Metal2 is the most crowded near the cell pins, so it gives up the most capacity.
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+set antenna_diode sg13g2_antennanp
+set antenna_margin 10
+
+# FILL
+# Decap cells break rule M1.b, so the rows take plain fill cells only.
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # GRID
 set supply_nets {VDD VSS}

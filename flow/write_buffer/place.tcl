@@ -2,6 +2,7 @@ source [file dirname [info script]]/../lib/setup.tcl
 source $flow/lib/checks.tcl
 source $flow/lib/scan.tcl
 source $flow/lib/ties.tcl
+source $flow/lib/channels.tcl
 source $flow/write_buffer/settings.tcl
 
 read_views slow
@@ -28,23 +29,26 @@ puts "scan chains: $lengths"
 
 # SECOND PLACEMENT
 global_placement -timing_driven -incremental -density $placement_density
+puts "capture registers returned to their channels: [return_captures_to_channels $sram_master]"
+
+# PORT BUFFERS, SLEW, CAPACITANCE AND FANOUT
+# Every port that switches meets a buffer of its own before any other logic.
+free_scan_enable
+buffer_ports
+estimate_parasitics -placement
+repair_design -cap_margin $limit_margin -slew_margin $limit_margin
 detailed_placement
 global_connect
 
 # CHECKS
-estimate_parasitics -placement
 check_constraints $build/reports/5_place_constraints.rpt
 check_macros $build/reports/5_place_macros.rpt $macro_orientations
 check_placement -verbose -report_file_name $build/reports/5_place_legality.rpt
 check_supplies $build/reports/5_place_supplies.rpt $supply_nets
 
 # REPORTS
-set report $build/reports/5_place_timing.rpt
-report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 > $report
-report_checks -path_delay min -group_path_count 5 -digits 3 >> $report
-report_wns -digits 3 >> $report
-report_tns -digits 3 >> $report
-report_design_area >> $report
+estimate_parasitics -placement
+report_timing_summary $build/reports/5_place_timing.rpt
 
 save_stage 5_place
 write_def $build/5_place.def

@@ -22,9 +22,33 @@ set pin_groups {
     {scan_en scan_in* scan_out*}
 }
 
+# CLOCK TREE
+# The cells' fanout limit of 8 holds on clock nets too, so a leaf buffer drives at most
+# eight registers. A cluster diameter and a buffer distance of our own tripled the buffers
+# and gave 25 levels, so the builder chooses both.
+set cts_cluster_size 8
+set cts_max_skew 0.15
+
+# REPAIR
+set setup_margin 0.05
+# Sign-off extracts the slow corner with 1.12 times the capacitance of the rules that the
+# flow uses, so slew and load limits keep that much and a little more in hand.
+set limit_margin 15
+# The SRAMs' hold checks need the larger margin at the fast corner.
+set hold_margin 0.1
+set repair_corners {slow fast}
+
 # ROUTING
 set signal_layers Metal2-Metal5
 set top_signal_layer Metal5
+# Metal2 is the most crowded near the cell pins, so it gives up the most capacity.
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_diode sg13g2_antennanp
+set antenna_margin 10
+
+# FILL
+# Decap cells break rule M1.b, so the rows take plain fill cells only.
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # GRID
 set supply_nets {VDD VSS}

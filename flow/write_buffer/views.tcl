@@ -1,30 +1,41 @@
 source [file dirname [info script]]/../lib/setup.tcl
 
 set corner $::env(CORNER)
+set stage $::env(STAGE)
+set views $::env(VIEWS)
 read_views $corner
-load_stage 5_place
+load_stage $stage
 
 # The timing views leave out the port drivers, since the model would count a driver into
 # every arc, and the parent's own cells drive these pins.
-file mkdir $build/views
+file mkdir $views
 set channel [open $flow/write_buffer/func.sdc]
 set lines [lsearch -all -inline -not [split [read $channel] \n] {set_driving_cell *}]
 close $channel
-set sdc $build/views/func_without_drivers.sdc
+set sdc $views/func_without_drivers_$corner.sdc
 set channel [open $sdc w]
 puts $channel [join $lines \n]
 close $channel
 
-read_constraints $sdc
+# A placed partition is timed on estimated wires with an ideal clock, a routed one on its
+# extracted wires behind its own tree.
 set_wire_values
-estimate_parasitics -placement
-write_timing_model -library_name write_buffer_$corner -cell_name write_buffer $build/views/write_buffer_$corner.lib
+if {$stage eq "5_place"} {
+    read_constraints $sdc
+    estimate_parasitics -placement
+} else {
+    set ::clock_tree_built 1
+    read_constraints $sdc
+    set_propagated_clock [all_clocks]
+    annotate_extracted $views/write_buffer_$corner.spef
+}
+write_timing_model -library_name write_buffer_$corner -cell_name write_buffer $views/write_buffer_$corner.lib
 
 # The abstract blocks Metal1 to Metal5 over the whole partition. TopMetal1 holds only the
 # supply straps, which are pins, so its blockage is dropped and the parent may route there
 # between them.
 if {$corner eq "slow"} {
-    set lef $build/views/write_buffer.lef
+    set lef $views/write_buffer.lef
     write_abstract_lef -bloat_occupied_layers $lef
     set channel [open $lef]
     set lines [split [read $channel] \n]

@@ -1,0 +1,60 @@
+Layout runs
+===========
+
+Each row is one run of the layout flow from the netlist to GDS. Slack is in ns
+at the slow corner for setup and at the fast corner for hold, read by the
+sign-off command on extracted parasitics where a sign-off run followed, and
+by the flow's last report otherwise (marked "flow"). TNS is the total of the
+failing setup slacks. Overflow is the global router's, after its
+adjustments. DRC counts the router's markers, and "pass" means that the
+sign-off KLayout deck ran and found none. Area is the standard-cell area
+without fill, SRAMs or partitions.
+
+=====  ============  ==============  =============  =====  ============  ========  ========  ===========
+Run    Level         Stage reached   Setup slack    TNS    Hold slack    Overflow  DRC       Cell area
+                                                                                             (um2)
+=====  ============  ==============  =============  =====  ============  ========  ========  ===========
+1      write_buffer  GDS, sign-off   +1.404         0      +0.122        0         0, pass   566,450
+1      markab        GDS, partial    +0.351         0      +0.033        0         0         805,780
+2      write_buffer  GDS, sign-off   +1.039         0      +0.114        0         0, pass   577,268
+2      markab        GDS, partial    +0.435 flow    0      +0.101 flow   0         0         n/a
+3      write_buffer  GDS, sign-off   +1.291         0      +0.102        0         0, pass   572,949
+3      markab        GDS, partial    +0.474 flow    0      +0.101 flow   0         0         n/a
+4      markab        GDS, sign-off   RESULT_SETUP   0      RESULT_HOLD   0         RESULT_D  RESULT_AREA
+=====  ============  ==============  =============  =====  ============  ========  ========  ===========
+
+Run 1 of the top level was judged by a partial sign-off run (slack, clocks,
+electrical and the layout checks, no decks). The whole run on run 2 of the
+top level was stopped after 40 minutes, to make way for run 3, and wrote no
+figures. Every check that had finished by then (slack, clocks, electrical,
+routing, grid, antenna, placement, equivalence with the netlist and with the
+RTL, crossings) passed, except the testbench on an older RTL. Run 2
+added port buffers and a 15% margin on slew and load limits, and run 3 keeps
+the SRAM capture registers in their pin channels. Run 3 took the RTL of
+16:24 on the day of the runs. Its top-level sign-off was stopped after 20
+minutes, when the electrical check had failed on one load (see
+``markab_long_wires.rst``), and run 4 rebuilt the top level alone on run 3's
+partition.
+
+Records
+-------
+
+- ``write_buffer_clock_tree.rst``: the partition's clock tree, and why the
+  builder chooses its own cluster diameter and buffer distance.
+- ``scan_enable_in_layout.rst``: how the layout buffers and times the scan
+  enable, which both sign-off modes hold constant.
+- ``write_buffer_first_signoff.rst``: the first sign-off of both levels, and
+  the port buffers and limit margins that followed.
+- ``capture_registers_in_channels.rst``: how the SRAM capture registers are
+  kept in the pin channels, after a fence overflowed the channel mouths.
+- ``markab_long_wires.rst``: the load limit on the top level's long wires,
+  and the wire length and setup aim that followed.
+- ``trial_synthesis.rst``: the trial synthesis that chose the write-buffer
+  depth.
+
+Pictures
+--------
+
+``write_buffer_layout.png`` and ``markab_layout.png`` show the routed
+partition and top level of the last run (``make picture-write_buffer
+picture-markab``).
