@@ -209,8 +209,7 @@ early-markab: $(TOP)/1_synth.v
 
 # SIGN-OFF
 # Both levels from the sources to GDS, then the sign-off command on each and the project's own
-# checks. The top level runs
-# even when the partition fails, and the target fails if either does.
+# checks. The top level runs even when the partition fails, and the target fails if any does.
 signoff: gds-write_buffer abstract-write_buffer gds-markab
 	status=0; \
 	signoff run $(WRITE_BUFFER_SIGNOFF) -D build=$(BUILD) -j $(THREADS) || status=1; \
