@@ -10,18 +10,18 @@ adjustments. DRC counts the router's markers, and "pass" means that the
 sign-off KLayout deck ran and found none. Area is the standard-cell area
 without fill, SRAMs or partitions.
 
-=====  ============  ==============  =============  =====  ============  ========  ========  ===========
-Run    Level         Stage reached   Setup slack    TNS    Hold slack    Overflow  DRC       Cell area
-                                                                                             (um2)
-=====  ============  ==============  =============  =====  ============  ========  ========  ===========
-1      write_buffer  GDS, sign-off   +1.404         0      +0.122        0         0, pass   566,450
-1      markab        GDS, partial    +0.351         0      +0.033        0         0         805,780
-2      write_buffer  GDS, sign-off   +1.039         0      +0.114        0         0, pass   577,268
-2      markab        GDS, partial    +0.435 flow    0      +0.101 flow   0         0         n/a
-3      write_buffer  GDS, sign-off   +1.291         0      +0.102        0         0, pass   572,949
-3      markab        GDS, partial    +0.474 flow    0      +0.101 flow   0         0         n/a
-4      markab        GDS, sign-off   RESULT_SETUP   0      RESULT_HOLD   0         RESULT_D  RESULT_AREA
-=====  ============  ==============  =============  =====  ============  ========  ========  ===========
+===  ============  =============  ===========  ======  ===========  ========  =======  ===============
+Run  Level         Stage reached  Setup slack  TNS     Hold slack   Overflow  DRC      Cell area (um2)
+===  ============  =============  ===========  ======  ===========  ========  =======  ===============
+1    write_buffer  GDS, sign-off  +1.404       0       +0.122       0         0, pass  566,450
+1    markab        GDS, partial   +0.351       0       +0.033       0         0        805,780
+2    write_buffer  GDS, sign-off  +1.039       0       +0.114       0         0, pass  577,268
+2    markab        GDS, partial   +0.435 flow  0       +0.101 flow  0         0        n/a
+3    write_buffer  GDS, sign-off  +1.291       0       +0.102       0         0, pass  572,949
+3    markab        GDS, partial   +0.474 flow  0       +0.101 flow  0         0        n/a
+4    markab        GDS, sign-off  -0.217       -0.418  +0.101 flow  0         0        n/a
+5    markab        GDS, partial   +0.319       0       +0.063       0         0        n/a
+===  ============  =============  ===========  ======  ===========  ========  =======  ===============
 
 Run 1 of the top level was judged by a partial sign-off run (slack, clocks,
 electrical and the layout checks, no decks). The whole run on run 2 of the
@@ -34,7 +34,11 @@ the SRAM capture registers in their pin channels. Run 3 took the RTL of
 16:24 on the day of the runs. Its top-level sign-off was stopped after 20
 minutes, when the electrical check had failed on one load (see
 ``markab_long_wires.rst``), and run 4 rebuilt the top level alone on run 3's
-partition.
+partition. Run 4's whole sign-off failed setup by 0.217 ns on two partition
+inputs and found 15 link inputs without their port buffer. Run 5 is the
+layout of the present scripts. It was judged by partial runs (slack,
+electrical, and then the layout checks) because a whole run of the top level
+takes over an hour.
 
 Records
 -------

@@ -14,11 +14,9 @@ SRAM 1 stood outside its channel, two of them beyond the SRAM's far edge::
 We first held the registers with an inclusive region over each channel. The
 placer treats such a region as a fence, kept every other cell out of the
 channels, and the SRAMs' address, write data and mask nets then crowded the
-channel mouths::
-
-    [WARNING GRT-1285] 690 nets must cross the edge of the area from (0.0, 230.4) to (698.4, 316.8) um,
-    but at these settings the router counts 271 tracks across it, so the route can't finish.
-    [ERROR GRT-0116] Global routing finished with congestion.
+channel mouths: global route failed, with 690 nets to cross the mouth of the
+lower pair's channel over 271 tracks (the log lines are in the tools
+folder's log excerpts).
 
 The flow now finds the capture registers by query (the registers that an SRAM
 read data pin drives, through any buffers), and after placement and after

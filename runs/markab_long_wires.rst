@@ -37,5 +37,38 @@ hold slack (ns)                 +0.101      +0.135        +0.100        +0.101
 ==============================  ==========  ============  ============  ============
 
 The loads at 1.12 times are the flow's nominal extraction scaled by hand,
-except the first, which is sign-off's. The last column is the layout of the
-final top-level sign-off run.
+except the first, which is sign-off's.
+
+The whole sign-off of the last column (run 4) then failed on two paths from
+the host intake to the far partitions, and on 15 link inputs whose port
+buffers setup repair had taken out::
+
+    fail setup/func/slow_1p08V_125C: -0.217 ns (at least 0), u_host_intake.req_wdata[6]$_DFF_P_/Q
+         to u_write_buffer_2/req_wdata[6]; 2 of 18846 endpoints miss, by 0.4179 ns in all
+    fail port_buffers: 15 ports meet logic with no buffer or pad between: link_in_data[104], ...
+
+    u_host_intake.req_wdata[6]$_DFF_P_/Q (sg13g2_sdfrbpq_1)   134.9 fF   0.946 ns
+    rebuffer14677/X (sg13g2_buf_1)                             192.6 fF   1.120 ns
+    rebuffer14674/X (sg13g2_buf_1)                             216.2 fF   1.346 ns
+
+Each write data bit runs from one intake register to all four partitions,
+across the die, and placement's timing repair had strung the smallest
+buffer on it, with stages of over a nanosecond that the flow read about
+0.45 ns faster than sign-off. Setup repair now aims at 0.5 ns, keeps the port
+buffers (``-skip_buffer_removal``), and the top level leaves
+``sg13g2_buf_1`` out. An aim of 0.5 ns with the port buffers kept, but the
+small buffer still in use, left -0.074 ns on ``req_burst[11]`` and one slew
+1 ps over its limit.
+
+==============================  ==========  ============  ============
+Top level, sign-off             run 4       aim 0.5 ns,   no buf_1
+                                            buffers kept  (run 5)
+==============================  ==========  ============  ============
+setup slack (ns)                -0.217      -0.074        +0.319
+hold slack (ns)                 n/a         +0.026        +0.063
+port buffers                    15 missing  pass          pass
+slew and load                   pass        1 pin, 1 ps   pass
+==============================  ==========  ============  ============
+
+The middle and last columns were judged by partial runs (slack and
+electrical only).

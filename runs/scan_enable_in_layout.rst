@@ -8,15 +8,10 @@ both modes, and hold on the shift paths (Q to SCD), which the functional
 constraints hide behind the same case analysis. The layout therefore frees the
 enable after reading the constraints.
 
-Freed with its functional budget, the enable became the worst path of the
-partition, through a chain of inverters that timing-driven placement had
-built on it::
-
-    Startpoint: scan_en (input port clocked by clk)
-    Endpoint: u_data_store.g_sram[1].captured[3]$_DFF_P_
-                            3.750    3.750 ^ input external delay
-         4    0.215    1.352    0.892    8.721 ^ rebuffer6874/Y (sg13g2_inv_1)
-                                        -3.070   slack (VIOLATED)
+Freed with its functional budget of 3.75 ns, the enable became the worst
+path of the partition (-3.07 ns to the SRAM capture registers' scan enable),
+through a chain of inverters that timing-driven placement had built on it.
+The path is in the tools folder's log excerpts.
 
 With a zero input delay the partition met (+0.71 ns), but the top level,
 whose enable crosses a die of 4.6 mm, still missed by 1.71 ns, and repair

@@ -4,6 +4,7 @@ source $flow/lib/channels.tcl
 source $flow/markab/settings.tcl
 
 read_views $repair_corners write_buffer
+set_dont_use $weak_buffers
 load_stage 5_place
 read_constraints $flow/markab/func.sdc
 set_wire_values

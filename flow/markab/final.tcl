@@ -3,6 +3,7 @@ source $flow/lib/checks.tcl
 source $flow/markab/settings.tcl
 
 read_views $repair_corners write_buffer
+set_dont_use $weak_buffers
 load_stage 8_route
 read_constraints_after_tree $flow/markab/func.sdc
 set_wire_values

@@ -6,6 +6,7 @@ source $flow/lib/channels.tcl
 source $flow/markab/settings.tcl
 
 read_views slow write_buffer
+set_dont_use $weak_buffers
 load_stage 4_grid
 read_constraints $flow/markab/func.sdc
 set_wire_values

@@ -36,6 +36,9 @@ set setup_margin 0.5
 # into pieces that a small buffer can drive whatever the estimate.
 set limit_margin 25
 set max_wire_length 500
+# The smallest buffer, strung on the spine's long wires, gave stages of over 1 ns that the
+# flow's estimates read far shorter than sign-off, so the top level leaves it out.
+set weak_buffers sg13g2_buf_1
 # The SRAMs' hold checks need the larger margin at the fast corner.
 set hold_margin 0.1
 set repair_corners {slow fast}

@@ -44,7 +44,10 @@ set core_area [expr {($cell_area + $macro_area) / $utilization}]
 set core_height [expr {ceil(sqrt($core_area / $aspect) / $row_height) * $row_height}]
 set core_width [expr {ceil($core_height * $aspect / $site_width) * $site_width}]
 lassign $core_margin margin_x margin_y
-puts [format "cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" $cell_area $macro_area $core_width $core_height]
+puts [format "cells %.0f um2, macros %.0f um2, derived core %.2f x %.2f um" $cell_area $macro_area $core_width $core_height]
+lassign $frozen_core core_width core_height
+puts [format "frozen core %.2f x %.2f um, utilization %.1f%%" $core_width $core_height \
+    [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 initialize_floorplan -site CoreSite \
     -die_area [list 0 0 [expr {$core_width + 2 * $margin_x}] [expr {$core_height + 2 * $margin_y}]] \

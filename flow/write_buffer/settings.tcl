@@ -4,6 +4,9 @@ set aspect 1.5
 # Placement's repairs added about 3% to the cell area of the netlist on recent runs.
 set placement_growth 1.03
 set core_margin {4.8 3.78}
+# The outline was frozen at RTL freeze from layout run 3's derivation below. The floorplan
+# still derives the size and reports it next to the frozen one.
+set frozen_core {1627.68 1084.86}
 set sram_channel 70.0
 set sram_halo 6.0
 set macro_orientations {R0 MX}

@@ -22,18 +22,38 @@ The specification is in `doc/spec.rst`, the ports, registers and ordering rules 
 | Read throughput | at least 2.13 GB/s | 2.1333 GB/s | bench run test=workload |
 | Write grant to first DFI write beat | at most 8 cycles | 7 cycles | bench run test=workload |
 | Crossing bus latency | exactly 2 cycles | 2 (min and max) | bench run test=workload |
-| Setup, slow corner, 7.5 ns, OCV 5% | slack at least 0 | see the sign-off table below | sign-off run 2 |
-| Hold, fast corner | slack at least 0 | see the sign-off table below | sign-off run 2 |
-| Partition utilization | 52% | 51.5% (placed) | layout run 1 |
-| Partition aspect | 3:2 | 1,627.68 x 1,084.86 um core (1.500) | layout run 1 |
-| Die aspect | about 2:1, long side east-west | 4,558.56 x 2,279.34 um (2.000) | layout run 1 |
+| Setup, slow corner, 7.5 ns, 5% OCV, partition | slack at least 0 | +1.291 ns | sign-off of layout run 3 |
+| Setup, slow corner, top level | slack at least 0 | +0.319 ns (partition by its views) | partial sign-off of layout run 5 |
+| Hold, fast corner, partition and top | slack at least 0 | +0.102 ns, +0.063 ns | layout runs 3 and 5 |
+| Flat timing, both levels, slow and fast | slack at least 0 | setup +0.366 ns, hold +0.054 ns | flat timing check on runs 3 and 4 |
+| Partition input budget, four placements | 3.75 ns | 5.68 ns (missed) | flat timing check on runs 3 and 4 |
+| Partition output budget, four placements | 3.75 ns | 3.71 ns | flat timing check on runs 3 and 4 |
+| Static IR drop, partition | 1.5% | 0.056% | sign-off of layout run 3 |
+| Partition utilization | 52% | 51.5% | layout run 3 |
+| Partition aspect | 3:2 | 1,627.68 x 1,084.86 um core (1.500) | layout run 3 |
+| Die aspect | about 2:1, long side east-west | 4,558.56 x 2,279.34 um (2.000) | layout run 3 |
 | Channels between partitions | at most 50 um | 50 um | floorplan check |
-| Static IR drop | 1.5% per level | see the sign-off table below | sign-off run 2 |
+| Scan chains | about 1,000 flops | 6 x 976-977 per partition, 8 x 1,060-1,061 at the top | scan shift check |
 | Partition cells | estimate 18,000 | 18,315 synthesized at depth 32 | trial synthesis |
 | Top cells | estimate 14,000 | 22,956 synthesized | trial synthesis |
+| Mutants caught, top and partition | 26 of 30, 14 of 20 | 30 of 30 and 18 of 20; 26 of 30 and 20 of 20 | CI function checks |
+| Coverage, top and partition | 90% | 99.9% lines, 99.4% branches; 100% | CI function checks |
 
-The design is not signed off. The open items, each with its figure, are listed in
-`signoff/pending`.
+The design is not signed off. The partition passes every sign-off check but
+the gate-level simulation, which was not repeated after the top's assertions
+were fixed. The top level misses its gate-level simulation (the partition's
+assertions fire before reset from a random start), and its levels check
+follows the partition. The partition's input budget is missed because one
+intake register drives each request bit to all four partitions across the
+die; a register per partition at the intake is the planned fix. Each open item
+stands in `signoff/pending` with its figure and cause. The layout runs are in
+`runs/README.rst`.
+
+RTL freeze: the RTL is frozen as of commit 58123e6, the last change under
+`rtl/`, and the outline with it (see the specification, section Sizes and
+margins). From then on an RTL change needs a reason from a report, a review or
+a failing test. The first such change is already known: a request register per
+partition at the intake, for the top's setup and the partition input budget.
 
 ## Building and testing
 
