@@ -26,13 +26,13 @@ poppy_run = $(POPPY) sim --top markab_tb --timescale 1ns/1ps -DFUNCTIONAL -DUNIT
 	$(1) +period_ns=$(PERIOD) > $(2) 2> $(2).messages; \
 	code=$$?; tb/verdict $(2) && { [ $$code -eq 0 ] || { tail -5 $(2).messages; false; }; }
 
-.PHONY: sim-poppy sim-poppy-all
+.PHONY: simulate simulate-all
 
-sim-poppy:
+simulate:
 	@mkdir -p $(SIM_DIR)
 	$(call poppy_run,+test=$(TEST) +seed=$(SEED),$(SIM_DIR)/run.$(TEST).$(SEED).log)
 
-sim-poppy-all:
+simulate-all:
 	@mkdir -p $(SIM_DIR)
 	@status=0; \
 	for entry in $(SIM_RUNS); do \
