@@ -75,7 +75,7 @@ Other targets:
 | `make own-checks` | scan shift through every chain, four-state reset simulation, flat timing across both levels, clock arrival at port registers |
 | `make -C model murphi` | the two protocol models (outside CI; needs the Debian package rumur) |
 | `make -C tb all` | the twelve testbench runs in Verilator |
-| `make sim-poppy-all` | the same runs in the project simulator |
+| `make simulate-all` | the same runs in the project simulator |
 
 ## Tools
 
