@@ -143,6 +143,27 @@ module write_buffer
 
   assign reset = ~reset_n_q;
 
+  // CHECK ENABLE
+  // The grant pipeline has no reset, so the assertions wait for a reset and 15 cycles
+  // after it. A random power-up state looks like a seen reset only if it holds the
+  // token, a chance of 2^-32. Synthesis removes these registers with the assertions.
+  localparam logic [31:0] CHECK_TOKEN = 32'h5a3c_96e1;
+
+  logic [31:0] check_token;
+  logic [3:0]  check_wait;
+  logic        checks_on;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      check_token <= CHECK_TOKEN;
+      check_wait <= '0;
+    end else if (check_wait != '1) begin
+      check_wait <= check_wait + 1'b1;
+    end
+  end
+
+  assign checks_on = (check_token == CHECK_TOKEN) && (check_wait == '1);
+
   // REQUEST QUEUE
   write_buffer_request_queue u_request_queue (
     .clk           (clk),
@@ -213,6 +234,7 @@ module write_buffer
   write_buffer_entry_table u_entry_table (
     .clk             (clk),
     .reset           (reset),
+    .checks_on       (checks_on),
     .scan_en         (scan_en),
     .flush_delay     (flush_delay),
     .decide_write    (decide_write),
@@ -324,6 +346,7 @@ module write_buffer
   write_buffer_data_store u_data_store (
     .clk         (clk),
     .reset       (reset),
+    .checks_on   (checks_on),
     .scan_en     (scan_en),
     .write_valid (write_valid),
     .write_row   (write_row),

@@ -7,6 +7,7 @@ module write_buffer_data_store
 ) (
   input  logic                clk,
   input  logic                reset,
+  input  logic                checks_on,  // for the assertions only
   input  logic                scan_en,
 
   // HOST WRITE
@@ -103,6 +104,6 @@ module write_buffer_data_store
   end
 
   // CHECKS
-  ports_apart : assert property (@(posedge clk) disable iff (reset !== 1'b0) !(port_a_enable && read_enable && port_a_row == read_row));
+  ports_apart : assert property (@(posedge clk) disable iff (checks_on !== 1'b1) !(port_a_enable && read_enable && port_a_row == read_row));
 
 endmodule

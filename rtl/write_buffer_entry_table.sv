@@ -9,6 +9,7 @@ module write_buffer_entry_table
 ) (
   input  logic                             clk,
   input  logic                             reset,
+  input  logic                             checks_on,  // for the assertions only
   input  logic                             scan_en,
   input  logic [7:0]                       flush_delay,
 
@@ -261,6 +262,6 @@ module write_buffer_entry_table
   assign nearly_full = used > (INDEX_BITS + 1)'(DEPTH - 4);
 
   // CHECKS
-  grant_offered : assert property (@(posedge clk) disable iff (reset !== 1'b0) grant_valid |-> (valid[grant_entry] && offered[grant_entry]));
+  grant_offered : assert property (@(posedge clk) disable iff (checks_on !== 1'b1) grant_valid |-> (valid[grant_entry] && offered[grant_entry]));
 
 endmodule
