@@ -29,9 +29,11 @@ module candidate_steering
 
   // PARTITION GRANTS
   output logic [3:0]                     gnt_valid,
-  output logic                           gnt_rmw,
-  output logic [ENTRY_BITS-1:0]          gnt_entry,
-  output logic [BURST_BITS-1:0]          gnt_burst,
+  output logic [3:0]                     gnt_rmw,
+  output logic [3:0][ENTRY_BITS-1:0]     gnt_entry,
+  output logic [3:0][BURST_BITS-1:0]     gnt_burst,
+  output logic [ENTRY_BITS-1:0]          grant_entry,
+  output logic [BURST_BITS-1:0]          grant_burst,
 
   // GRANTS NOT TAKEN AND RMW READS
   output logic                           poison_request,
@@ -196,22 +198,38 @@ module candidate_steering
     capture_valid      <= sch_wgnt_valid;
     capture_bank       <= sch_wgnt_bank;
     capture_rmw        <= sch_wgnt_rmw;
-    capture_port_valid <= sch_wr_valid[sch_wgnt_bank];
-    capture_port_rmw   <= sch_wr_rmw[sch_wgnt_bank];
+    capture_port_valid <= port_valid;
+    capture_port_rmw   <= port_rmw;
     capture_entry      <= port_entry[sch_wgnt_bank];
     capture_rank       <= sch_wr_rank[sch_wgnt_bank];
     capture_row        <= sch_wr_row[15*sch_wgnt_bank +: 15];
     capture_col        <= sch_wr_col[6*sch_wgnt_bank +: 6];
   end
 
-  // GRANT TO THE PARTITION
   logic taken;
 
-  assign taken     = capture_valid & capture_port_valid & (capture_rmw == capture_port_rmw);
-  assign gnt_valid = {4{taken}} & (4'b0001 << capture_bank[1:0]);
-  assign gnt_rmw   = capture_rmw;
-  assign gnt_entry = capture_entry;
-  assign gnt_burst = {capture_rank, capture_bank, capture_row, capture_col};
+  assign taken       = capture_valid & capture_port_valid & (capture_rmw == capture_port_rmw);
+  assign grant_entry = capture_entry;
+  assign grant_burst = {capture_rank, capture_bank, capture_row, capture_col};
+
+  // PARTITION GRANT REGISTERS
+  // Every partition has its own copy of the grant capture, with the taken check ahead
+  // of it, so that the layout can place each copy at its partition's pins. One capture
+  // driving all four partitions across the die missed their input budget.
+  logic port_valid;
+  logic port_rmw;
+
+  assign port_valid = sch_wr_valid[sch_wgnt_bank];
+  assign port_rmw   = sch_wr_rmw[sch_wgnt_bank];
+
+  for (genvar p = 0; p < 4; p++) begin : g_grant
+    always_ff @(posedge clk) begin
+      gnt_valid[p] <= sch_wgnt_valid & (sch_wgnt_bank[1:0] == 2'(p)) & port_valid & (sch_wgnt_rmw == port_rmw);
+      gnt_rmw[p]   <= sch_wgnt_rmw;
+      gnt_entry[p] <= port_entry[sch_wgnt_bank];
+      gnt_burst[p] <= {sch_wr_rank[sch_wgnt_bank], sch_wgnt_bank, sch_wr_row[15*sch_wgnt_bank +: 15], sch_wr_col[6*sch_wgnt_bank +: 6]};
+    end
+  end
 
   // GRANTS NOT TAKEN AND RMW READS
   assign poison_request = capture_valid & ~taken & ~capture_rmw;

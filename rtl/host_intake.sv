@@ -17,12 +17,12 @@ module host_intake
   input  logic [7:0]            host_req_tag,
 
   // PARTITION REQUESTS
-  output logic [3:0]            req_valid,
-  output logic                  req_read,
-  output logic [BURST_BITS-1:0] req_burst,
-  output logic                  req_half,
-  output logic [127:0]          req_wdata,
-  output logic [15:0]           req_be,
+  output logic [3:0]                  req_valid,
+  output logic [3:0]                  req_read,
+  output logic [3:0][BURST_BITS-1:0]  req_burst,
+  output logic [3:0]                  req_half,
+  output logic [3:0][127:0]           req_wdata,
+  output logic [3:0][15:0]            req_be,
   input  logic [3:0]            req_credit,
 
   // READ QUEUE AND RETURN BUFFER
@@ -187,9 +187,12 @@ module host_intake
   logic       sent_rejected;
   logic       sent_response_config;
   logic       sent_response_rejected;
-  logic [1:0] sent_index_low;
-  logic [7:0] sent_tag;
-  logic       sent_clk;
+  logic                  sent_half;
+  logic [1:0]            sent_index_low;
+  logic [BURST_BITS-1:0] sent_burst;
+  logic [31:0]           sent_data;
+  logic [7:0]            sent_tag;
+  logic                  sent_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -219,30 +222,51 @@ module host_intake
   );
 
   always_ff @(posedge sent_clk) begin
-    req_read               <= is_read;
-    req_burst              <= burst;
-    req_half               <= head_addr[4];
-    req_wdata              <= head_wdata;
-    req_be                 <= head_be;
+    sent_burst             <= burst;
+    sent_half              <= head_addr[4];
+    sent_data              <= head_wdata[31:0];
     sent_index_low         <= head_addr[3:2];
     sent_tag               <= head_tag;
     sent_response_config   <= is_config_read;
     sent_response_rejected <= out_of_range & ~is_config_read;
   end
 
+  // PARTITION REQUEST REGISTERS
+  // Every partition has its own copy of the request, loaded only for that partition,
+  // so that the layout can place each copy at its partition's pins. A single register
+  // driving all four partitions across the die missed their input budget.
+  for (genvar p = 0; p < 4; p++) begin : g_request
+    logic request_clk;
+
+    clock_gate u_request_gate (
+      .clk         (clk),
+      .enable      (forward & (partition == 2'(p))),
+      .test_enable (scan_en),
+      .gated_clk   (request_clk)
+    );
+
+    always_ff @(posedge request_clk) begin
+      req_read[p]  <= is_read;
+      req_burst[p] <= burst;
+      req_half[p]  <= head_addr[4];
+      req_wdata[p] <= head_wdata;
+      req_be[p]    <= head_be;
+    end
+  end
+
   assign read_push         = sent_read;
-  assign read_burst        = req_burst;
+  assign read_burst        = sent_burst;
   assign response_push     = sent_response;
   assign response_rejected = sent_response_rejected;
   assign response_config   = sent_response_config;
   assign response_tag      = sent_tag;
   assign config_write      = sent_config_write;
   assign config_read       = sent_config_read;
-  assign config_index      = {req_burst[BANK_LSB +: 3], req_half, sent_index_low};
-  assign config_data       = req_wdata[31:0];
+  assign config_index      = {sent_burst[BANK_LSB +: 3], sent_half, sent_index_low};
+  assign config_data       = sent_data;
   assign write_taken       = sent_write;
   assign reject_valid      = sent_rejected;
-  assign reject_address    = {req_burst[RANK_LSB], req_burst[ROW_LSB +: 15], req_burst[COLUMN_LSB +: 6], req_burst[BANK_LSB +: 3]};
+  assign reject_address    = {sent_burst[RANK_LSB], sent_burst[ROW_LSB +: 15], sent_burst[COLUMN_LSB +: 6], sent_burst[BANK_LSB +: 3]};
 
   // CREDITS
   logic [3:0]                  credit_return;

@@ -123,11 +123,11 @@ module markab
 
   // PARTITION PORTS
   logic [3:0]                      req_valid;
-  logic                            req_read;
-  logic [BURST_BITS-1:0]           req_burst;
-  logic                            req_half;
-  logic [127:0]                    req_wdata;
-  logic [15:0]                     req_be;
+  logic [3:0]                      req_read;
+  logic [3:0][BURST_BITS-1:0]      req_burst;
+  logic [3:0]                      req_half;
+  logic [3:0][127:0]               req_wdata;
+  logic [3:0][15:0]                req_be;
   logic [3:0]                      req_credit;
   logic [3:0][READ_RING_BITS-1:0]  rd_clear_count;
   logic [3:0]                      rd_issue;
@@ -137,9 +137,11 @@ module markab
   logic [3:0][ENTRY_BITS-1:0]      cand_entry;
   logic [3:0][BURST_BITS-1:0]      cand_burst;
   logic [3:0]                      gnt_valid;
-  logic                            gnt_rmw;
-  logic [ENTRY_BITS-1:0]           gnt_entry;
-  logic [BURST_BITS-1:0]           gnt_burst;
+  logic [3:0]                      gnt_rmw;
+  logic [3:0][ENTRY_BITS-1:0]      gnt_entry;
+  logic [3:0][BURST_BITS-1:0]      gnt_burst;
+  logic [ENTRY_BITS-1:0]           grant_entry;
+  logic [BURST_BITS-1:0]           grant_burst;
   logic [3:0]                      fill_valid;
   logic                            fill_half;
   logic [ENTRY_BITS-1:0]           fill_entry;
@@ -284,6 +286,8 @@ module markab
     .gnt_rmw        (gnt_rmw),
     .gnt_entry      (gnt_entry),
     .gnt_burst      (gnt_burst),
+    .grant_entry    (grant_entry),
+    .grant_burst    (grant_burst),
     .poison_request (poison_request),
     .fill_valid     (fill_issue_valid),
     .fill_discard   (fill_issue_discard),
@@ -311,9 +315,9 @@ module markab
     .read_slot       (read_issue_slot),
     .fill_valid      (fill_issue_valid),
     .fill_discard    (fill_issue_discard),
-    .fill_burst      (gnt_burst),
-    .fill_partition  (gnt_burst[BANK_LSB +: 2]),
-    .fill_entry      (gnt_entry),
+    .fill_burst      (grant_burst),
+    .fill_partition  (grant_burst[BANK_LSB +: 2]),
+    .fill_entry      (grant_entry),
     .expect_valid    (expect_valid),
     .expect_fill     (expect_fill),
     .expect_discard  (expect_discard),
@@ -468,7 +472,7 @@ module markab
     .drain_data        (drain_data),
     .drain_ecc         (drain_ecc),
     .poison_request    (poison_request),
-    .poison_burst      (gnt_burst),
+    .poison_burst      (grant_burst),
     .poison_fold       (fold_enable),
     .inject_write      (inject_write),
     .inject_value      (inject_value),
@@ -570,11 +574,11 @@ module markab
     .cfg_fold_enable (fold_enable),
     .cfg_flush_delay (flush_delay),
     .req_valid       (req_valid[0]),
-    .req_read        (req_read),
-    .req_burst       (req_burst),
-    .req_half        (req_half),
-    .req_wdata       (req_wdata),
-    .req_be          (req_be),
+    .req_read        (req_read[0]),
+    .req_burst       (req_burst[0]),
+    .req_half        (req_half[0]),
+    .req_wdata       (req_wdata[0]),
+    .req_be          (req_be[0]),
     .req_credit      (req_credit[0]),
     .rd_clear_count  (rd_clear_count[0]),
     .rd_issue        (rd_issue[0]),
@@ -584,9 +588,9 @@ module markab
     .cand_entry      (cand_entry[0]),
     .cand_burst      (cand_burst[0]),
     .gnt_valid       (gnt_valid[0]),
-    .gnt_rmw         (gnt_rmw),
-    .gnt_entry       (gnt_entry),
-    .gnt_burst       (gnt_burst),
+    .gnt_rmw         (gnt_rmw[0]),
+    .gnt_entry       (gnt_entry[0]),
+    .gnt_burst       (gnt_burst[0]),
     .fill_valid      (fill_valid[0]),
     .fill_half       (fill_half),
     .fill_entry      (fill_entry),
@@ -607,11 +611,11 @@ module markab
     .cfg_fold_enable (fold_enable),
     .cfg_flush_delay (flush_delay),
     .req_valid       (req_valid[1]),
-    .req_read        (req_read),
-    .req_burst       (req_burst),
-    .req_half        (req_half),
-    .req_wdata       (req_wdata),
-    .req_be          (req_be),
+    .req_read        (req_read[1]),
+    .req_burst       (req_burst[1]),
+    .req_half        (req_half[1]),
+    .req_wdata       (req_wdata[1]),
+    .req_be          (req_be[1]),
     .req_credit      (req_credit[1]),
     .rd_clear_count  (rd_clear_count[1]),
     .rd_issue        (rd_issue[1]),
@@ -621,9 +625,9 @@ module markab
     .cand_entry      (cand_entry[1]),
     .cand_burst      (cand_burst[1]),
     .gnt_valid       (gnt_valid[1]),
-    .gnt_rmw         (gnt_rmw),
-    .gnt_entry       (gnt_entry),
-    .gnt_burst       (gnt_burst),
+    .gnt_rmw         (gnt_rmw[1]),
+    .gnt_entry       (gnt_entry[1]),
+    .gnt_burst       (gnt_burst[1]),
     .fill_valid      (fill_valid[1]),
     .fill_half       (fill_half),
     .fill_entry      (fill_entry),
@@ -644,11 +648,11 @@ module markab
     .cfg_fold_enable (fold_enable),
     .cfg_flush_delay (flush_delay),
     .req_valid       (req_valid[2]),
-    .req_read        (req_read),
-    .req_burst       (req_burst),
-    .req_half        (req_half),
-    .req_wdata       (req_wdata),
-    .req_be          (req_be),
+    .req_read        (req_read[2]),
+    .req_burst       (req_burst[2]),
+    .req_half        (req_half[2]),
+    .req_wdata       (req_wdata[2]),
+    .req_be          (req_be[2]),
     .req_credit      (req_credit[2]),
     .rd_clear_count  (rd_clear_count[2]),
     .rd_issue        (rd_issue[2]),
@@ -658,9 +662,9 @@ module markab
     .cand_entry      (cand_entry[2]),
     .cand_burst      (cand_burst[2]),
     .gnt_valid       (gnt_valid[2]),
-    .gnt_rmw         (gnt_rmw),
-    .gnt_entry       (gnt_entry),
-    .gnt_burst       (gnt_burst),
+    .gnt_rmw         (gnt_rmw[2]),
+    .gnt_entry       (gnt_entry[2]),
+    .gnt_burst       (gnt_burst[2]),
     .fill_valid      (fill_valid[2]),
     .fill_half       (fill_half),
     .fill_entry      (fill_entry),
@@ -681,11 +685,11 @@ module markab
     .cfg_fold_enable (fold_enable),
     .cfg_flush_delay (flush_delay),
     .req_valid       (req_valid[3]),
-    .req_read        (req_read),
-    .req_burst       (req_burst),
-    .req_half        (req_half),
-    .req_wdata       (req_wdata),
-    .req_be          (req_be),
+    .req_read        (req_read[3]),
+    .req_burst       (req_burst[3]),
+    .req_half        (req_half[3]),
+    .req_wdata       (req_wdata[3]),
+    .req_be          (req_be[3]),
     .req_credit      (req_credit[3]),
     .rd_clear_count  (rd_clear_count[3]),
     .rd_issue        (rd_issue[3]),
@@ -695,9 +699,9 @@ module markab
     .cand_entry      (cand_entry[3]),
     .cand_burst      (cand_burst[3]),
     .gnt_valid       (gnt_valid[3]),
-    .gnt_rmw         (gnt_rmw),
-    .gnt_entry       (gnt_entry),
-    .gnt_burst       (gnt_burst),
+    .gnt_rmw         (gnt_rmw[3]),
+    .gnt_entry       (gnt_entry[3]),
+    .gnt_burst       (gnt_burst[3]),
     .fill_valid      (fill_valid[3]),
     .fill_half       (fill_half),
     .fill_entry      (fill_entry),
