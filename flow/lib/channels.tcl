@@ -58,3 +58,61 @@ proc registers_behind {net} {
     }
     return $registers
 }
+
+# Puts each register that drives a partition input matching the pattern, and nothing else
+# but scan data pins, next to that input, just outside the partition's halo, together with
+# any buffers that placement put between them. Placement would otherwise leave it anywhere
+# on the line between its fan-in and the pin, and the wire behind it would then eat into
+# the partition's input budget, which the partition's timing view does not show. Returns
+# the number of registers moved.
+proc place_registers_at_pins {master pattern gap} {
+    set block [ord::get_db_block]
+    set gap [expr {round($gap * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+    set moved 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $master} continue
+        set outline [$inst getBBox]
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || ![regexp $pattern [[$iterm getMTerm] getName]]} continue
+            set chain [sole_driving_chain $iterm]
+            if {$chain eq ""} continue
+            set pin [$iterm getBBox]
+            foreach cell $chain {
+                set box [$cell getBBox]
+                set y [expr {([$pin yMin] + [$pin yMax] - [$box dy]) / 2}]
+                if {[$pin xMin] - [$outline xMin] > [$outline xMax] - [$pin xMax]} {
+                    set x [expr {[$outline xMax] + $gap}]
+                } else {
+                    set x [expr {[$outline xMin] - $gap - [$box dx]}]
+                }
+                $cell setLocation $x $y
+            }
+            incr moved
+        }
+    }
+    return $moved
+}
+
+# The register that drives the pin, and the buffers between them, when each net on the way
+# has no other load but scan data pins; else nothing.
+proc sole_driving_chain {pin} {
+    set chain {}
+    while 1 {
+        set net [$pin getNet]
+        if {$net eq "NULL"} { return "" }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } elseif {$iterm ne $pin && [[$iterm getMTerm] getName] ne "SCD"} {
+                return ""
+            }
+        }
+        if {$driver eq ""} { return "" }
+        lappend chain $driver
+        set master [$driver getMaster]
+        if {[$master isSequential]} { return $chain }
+        if {![regexp {^sg13g2_buf_} [$master getName]]} { return "" }
+        set pin [$driver findITerm A]
+    }
+}

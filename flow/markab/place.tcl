@@ -22,6 +22,7 @@ repair_tie_fanout sg13g2_tielo/L_LO
 # FIRST PLACEMENT
 global_placement -timing_driven -density $placement_density
 puts "tie cells: [share_tie_cells sg13g2_tiehi $tie_fanout] high, [share_tie_cells sg13g2_tielo $tie_fanout] low"
+puts "input registers placed at their partition: [place_registers_at_pins write_buffer $registered_inputs $input_register_gap]"
 
 # SCAN CHAINS
 # The top level's own chains take the first scan ports, and the partitions' chains the rest,
@@ -37,6 +38,7 @@ puts "partition chains: [expr {$partitions * $partition_chains}]"
 # SECOND PLACEMENT
 global_placement -timing_driven -incremental -density $placement_density
 puts "capture registers returned to their channels: [return_captures_to_channels $sram_master]"
+puts "input registers returned to their partition: [place_registers_at_pins write_buffer $registered_inputs $input_register_gap]"
 
 # PORT BUFFERS, SLEW, CAPACITANCE AND FANOUT
 # Every port that switches meets a buffer of its own before any other logic.
