@@ -8,9 +8,12 @@ write_buffer,bench_write_gbps,2.1333
 write_buffer,cell_area_um2,572949
 write_buffer,core_area_um2,1.7658e+06
 write_buffer,die_area_um2,1.7886e+06
+write_buffer,excepted_endpoints,0
+write_buffer,exceptions,2
 write_buffer,hold_slack_ns,0.101711
 write_buffer,period_ns,7.5
-write_buffer,power_mw,14.5572
+write_buffer,power_mw,15.3478
 write_buffer,setup_slack_ns,1.29087
 write_buffer,synth_cells,18678
+write_buffer,timed_endpoints,24692
 write_buffer,wire_length_um,2.39939e+06
