@@ -208,13 +208,15 @@ early-markab: $(TOP)/1_synth.v
 	signoff run $(MARKAB_SIGNOFF) --early $(TOP)/1_synth.v
 
 # SIGN-OFF
-# Both levels from the sources to GDS, then the sign-off command on each and the project's own
-# checks. The top level runs even when the partition fails, and the target fails if any does.
+# Both levels from the sources to GDS, then the sign-off command on each, the project's own
+# checks and the floorplan checks of both levels. The top level runs even when the partition
+# fails, and the target fails if any does.
 signoff: gds-write_buffer abstract-write_buffer gds-markab
 	status=0; \
 	signoff run $(WRITE_BUFFER_SIGNOFF) -D build=$(BUILD) -j $(THREADS) || status=1; \
 	signoff run $(MARKAB_SIGNOFF) -D build=$(BUILD) -j $(THREADS) || status=1; \
 	$(MAKE) -k own-checks || status=1; \
+	$(MAKE) -k check-floorplan check-floorplan-markab || status=1; \
 	exit $$status
 
 .PHONY: signoff
