@@ -1,4 +1,22 @@
 name,figure,value
+markab,bench_cycles,4332
+markab,bench_grant_to_wrdata_cycles,7
+markab,bench_link_max_cycles,2
+markab,bench_link_min_cycles,2
+markab,bench_read_gbps,2.1333
+markab,bench_write_gbps,2.1333
+markab,cell_area_um2,942376
+markab,core_area_um2,1.03342e+07
+markab,die_area_um2,1.03905e+07
+markab,excepted_endpoints,0
+markab,exceptions,2
+markab,hold_slack_ns,0.075466
+markab,period_ns,7.5
+markab,power_mw,119.393
+markab,setup_slack_ns,0.065265
+markab,synth_cells,23482
+markab,timed_endpoints,41782
+markab,wire_length_um,7.03209e+06
 write_buffer,bench_cycles,4332
 write_buffer,bench_grant_to_wrdata_cycles,7
 write_buffer,bench_link_max_cycles,2
