@@ -21,6 +21,9 @@ Run  Level         Stage reached  Setup slack  TNS     Hold slack   Overflow  DR
 3    markab        GDS, partial   +0.474 flow  0       +0.101 flow  0         0        n/a
 4    markab        GDS, sign-off  -0.217       -0.418  +0.101 flow  0         0        n/a
 5    markab        GDS, partial   +0.319       0       +0.063       0         0        n/a
+6    markab        GDS, partial   +0.371       0       +0.055       0         0        n/a
+7    markab        GDS, partial   +0.562       0       +0.008       0         0        n/a
+8    markab        GDS, sign-off  +0.065       0       +0.075       0         0, pass  942,380
 ===  ============  =============  ===========  ======  ===========  ========  =======  ===============
 
 Run 1 of the top level was judged by a partial sign-off run (slack, clocks,
@@ -40,8 +43,24 @@ layout of the present scripts. It was judged by partial runs (slack,
 electrical, and then the layout checks) because a whole run of the top level
 takes over an hour.
 
+The partition's layout has not changed since run 3. Its whole sign-off was
+run again on the RTL whose assertions wait for a reset (commit 7537943) and
+passed every check, the netlist runs included. Runs 6 to 8 of the top level
+registered the partitions' request and grant inputs beside their pins and
+lowered the spine's placement density (``partition_input_registers.rst``).
+Run 8's whole sign-off passed every check at
+both levels (``signoff_run8.rst``). Its top-level chains hold 1,145 and 1,146
+flops, over the floorplan check's 1,100, because the copies added 681 flops
+to eight chains.
+
 Records
 -------
+
+- ``signoff_run8.rst``: the verdict lines of both levels' whole sign-off on
+  layout run 8, and the main figures of the top level's report.
+- ``partition_input_registers.rst``: the request and grant registers per
+  partition that met the input budget in flat timing, and the placement
+  density that cleared the top level's load and slew misses.
 
 - ``write_buffer_clock_tree.rst``: the partition's clock tree, and why the
   builder chooses its own cluster diameter and buffer distance.

@@ -22,38 +22,42 @@ The specification is in `doc/spec.rst`, the ports, registers and ordering rules 
 | Read throughput | at least 2.13 GB/s | 2.1333 GB/s | bench run test=workload |
 | Write grant to first DFI write beat | at most 8 cycles | 7 cycles | bench run test=workload |
 | Crossing bus latency | exactly 2 cycles | 2 (min and max) | bench run test=workload |
-| Setup, slow corner, 7.5 ns, 5% OCV, partition | slack at least 0 | +1.291 ns | sign-off of layout run 3 |
-| Setup, slow corner, top level | slack at least 0 | +0.319 ns (partition by its views) | partial sign-off of layout run 5 |
-| Hold, fast corner, partition and top | slack at least 0 | +0.102 ns, +0.063 ns | layout runs 3 and 5 |
-| Flat timing, both levels, slow and fast | slack at least 0 | setup +0.366 ns, hold +0.054 ns | flat timing check on runs 3 and 4 |
-| Partition input budget, four placements | 3.75 ns | 5.68 ns (missed) | flat timing check on runs 3 and 4 |
-| Partition output budget, four placements | 3.75 ns | 3.71 ns | flat timing check on runs 3 and 4 |
-| Static IR drop, partition | 1.5% | 0.056% | sign-off of layout run 3 |
+| Sign-off, partition | SIGNOFF PASS | PASS, 28 checks | sign-off of layout run 3 on the present RTL |
+| Sign-off, top level | SIGNOFF PASS | PASS, 30 checks | sign-off of layout run 8 |
+| Setup, slow corner, 7.5 ns, 5% OCV | slack at least 0 | partition +1.291 ns, top +0.065 ns (partition by its views) | sign-off of layout runs 3 and 8 |
+| Hold, fast corner | slack at least 0 | partition +0.102 ns, top +0.075 ns | sign-off of layout runs 3 and 8 |
+| Flat timing, both levels, slow and fast, both modes | slack at least 0 | setup +0.065 ns, hold +0.076 ns | flat timing check on runs 3 and 8 |
+| Partition input budget, four placements | 3.75 ns | 3.63 ns | flat timing check on runs 3 and 8 |
+| Partition output budget, four placements | 3.75 ns | 2.90 ns | flat timing check on runs 3 and 8 |
+| Skew at port registers | at most 0.5 ns | top 0.180 ns, partition 0.089 ns | sign-off of layout runs 3 and 8 |
+| Static IR drop, both levels together | 3% | 0.146% (top 0.096%, partition 0.050%) | sign-off of layout runs 3 and 8 |
 | Partition utilization | 52% | 51.5% | layout run 3 |
 | Partition aspect | 3:2 | 1,627.68 x 1,084.86 um core (1.500) | layout run 3 |
-| Die aspect | about 2:1, long side east-west | 4,558.56 x 2,279.34 um (2.000) | layout run 3 |
+| Die aspect | about 2:1, long side east-west | 4,558.56 x 2,279.34 um (2.000) | layout run 8 |
 | Channels between partitions | at most 50 um | 50 um | floorplan check |
-| Scan chains | about 1,000 flops | 6 x 976-977 per partition, 8 x 1,060-1,061 at the top | scan shift check |
+| Scan chains | about 1,000 flops | 6 x 976-977 per partition; 8 x 1,145-1,146 at the top (missed) | scan shift and floorplan checks on run 8 |
 | Partition cells | estimate 18,000 | 18,315 synthesized at depth 32 | trial synthesis |
-| Top cells | estimate 14,000 | 22,956 synthesized | trial synthesis |
-| Mutants caught, top and partition | 26 of 30, 14 of 20 | 30 of 30 and 18 of 20; 26 of 30 and 20 of 20 | CI function checks |
-| Coverage, top and partition | 90% | 99.9% lines, 99.4% branches; 100% | CI function checks |
+| Top cells | estimate 14,000 | 23,482 synthesized | sign-off of layout run 8 |
+| Mutants caught, top and partition | 26 of 30, 14 of 20 | 30 of 30 and 18 of 20; 26 of 30 and 20 of 20 | sign-off of layout runs 3 and 8 |
+| Coverage, top and partition | 90% | 99.9% lines, 99.4% branches; 100% | sign-off of layout runs 3 and 8 |
 
-The design is not signed off. The partition passes every sign-off check but
-the gate-level simulation, which was not repeated after the top's assertions
-were fixed. The top level misses its gate-level simulation (the partition's
-assertions fire before reset from a random start), and its levels check
-follows the partition. The partition's input budget is missed because one
-intake register drives each request bit to all four partitions across the
-die; a register per partition at the intake is the planned fix. Each open item
-stands in `signoff/pending` with its figure and cause. The layout runs are in
-`runs/README.rst`.
+Both levels pass their whole sign-off: the partition on its layout run 3
+with the present RTL, and the top level on layout run 8. Flat timing across
+both levels passes at both corners in both modes, with the partition budgets
+met in all four placements, and the scan shift, four-state reset and clock
+balance checks pass. The design is not signed off yet. The top level's eight
+scan chains are 1,146 flops long, over the floorplan check's 1,100, since the
+partitions' request and grant registers added 681 flops, and the figures
+come from runs made stage by stage rather than from one `make signoff` on a
+clean checkout. The open item stands in `signoff/pending`. The layout runs
+are in `runs/README.rst`.
 
-RTL freeze: the RTL is frozen as of commit 58123e6, the last change under
-`rtl/`, and the outline with it (see the specification, section Sizes and
-margins). From then on an RTL change needs a reason from a report, a review or
-a failing test. The first such change is already known: a request register per
-partition at the intake, for the top's setup and the partition input budget.
+RTL freeze: the RTL was frozen as of commit 58123e6, and the outline with it
+(see the specification, section Sizes and margins). Two changes followed,
+each for a failing check. Commit 7537943 arms the partition's assertions
+only after a reset, because they fired in the netlist runs from a random
+start. Commit 713f298 gives every partition its own request and grant
+registers, because flat timing missed the partitions' input budget.
 
 ## Building and testing
 
