@@ -321,3 +321,38 @@ Review of the architecture changes
      - The stages are a stated exception. The drain forms the address part in
        G+2 with the top's CONTROL[1] of G+1, in both documents.
      - specification text
+
+Review of the partition input registers
+---------------------------------------
+
+The assertion enable of the partition, the request and grant registers per
+partition and their placement at the pins were reviewed against the
+specification and the RTL before and after the change. The review compared
+every partition input and every top output cycle by cycle in all twelve
+bench runs on both versions and found them equal, with ``req_*`` differing
+only while ``req_valid`` is low. It found one fault, in the specification.
+It also noted that the fill broadcast (``fill_*``), which still leaves one
+register for all four partitions, arrives 3.63 ns after the mean clock in
+layout run 8, 0.12 ns inside the budget, and that the placement step would
+move a copy that ended a top scan chain, which no run has shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - A9
+     - The write grant pins now drive the bank mux and the taken check into
+       grant registers up to about 2 mm away, which breaks "every input ends
+       at a register next to its pin", and the specification gave the long
+       wire the whole cycle where a grant has 3.9 ns after its 3.4 ns input
+       delay.
+     - minor
+     - The grant registers are a stated exception with their 3.9 ns, and the
+       text gives each kind of copy its own time.
+     - top-level sign-off of layout run 8 (setup in ``func`` with the 3.4 ns
+       input delay)
