@@ -66,7 +66,7 @@ The test command, which CI runs:
     make ci
 
 It runs the code and reference-model tests, the sign-off command's function checks
-(lock, design description, testbench) at both levels, the partition's layout flow
+(lock, design description, testbench, coverage, mutants) at both levels, the partition's layout flow
 through placement with the floorplan check and its failing case, the equivalence
 proof of the placed partition against the RTL, and the early sign-off of both
 levels. It ends on a line with the count of passed and failed steps.
@@ -75,7 +75,8 @@ Other targets:
 
 | Target | What it does |
 |---|---|
-| `make signoff` | every level from a clean checkout to GDS, the sign-off command at both levels, and the project's own checks |
+| `make signoff` | every level from a clean checkout to GDS, the sign-off command at both levels, the project's own checks and both levels' floorplan checks |
+| `make check-floorplan-markab` | the placed top level against its floorplan and scan targets |
 | `make own-checks` | scan shift through every chain, four-state reset simulation, flat timing across both levels, clock arrival at port registers |
 | `make -C model murphi` | the two protocol models (outside CI; needs the Debian package rumur) |
 | `make -C tb all` | the twelve testbench runs in Verilator |
