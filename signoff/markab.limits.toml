@@ -120,3 +120,8 @@ max = 2
 figure = "bench_link_max_cycles"
 min = 2
 max = 2
+
+# Outline frozen at RTL freeze: 4,558.56 x 2,279.34 um (10,390,508 um2).
+[[goal]]
+figure = "die_area_um2"
+max = 10391000

@@ -35,3 +35,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.2]
+
+# Outline frozen at RTL freeze: 1,637.28 x 1,092.42 um (1,788,594 um2), a 3:2 core at 52% utilization.
+[[goal]]
+figure = "die_area_um2"
+max = 1789000
