@@ -44,9 +44,11 @@ FLOW_LIBRARY := flow/lib/setup.tcl flow/lib/checks.tcl flow/lib/pins.tcl flow/li
 # STAGE CHECKSUMS
 # Each stage's .sum holds a checksum of its inputs, settings and tool versions and is
 # rewritten only when that changes, so a stage runs again for a change of content alone.
+# Paths inside the build folder count from its root, so a copied build folder stays current.
 define update_sum
 	@mkdir -p $(@D)
-	@{ echo '$(TOOL_VERSIONS) $(DONT_USE) $(SYNTH_DONT_USE)'; sha256sum $(sort $(filter-out FORCE,$^)); } \
+	@{ echo '$(TOOL_VERSIONS) $(DONT_USE) $(SYNTH_DONT_USE)'; \
+		sha256sum $(sort $(filter-out FORCE,$^)) | sed 's|  $(BUILD)/|  BUILD/|'; } \
 		| sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
