@@ -58,6 +58,7 @@ module host_intake
   logic [31:2]  head_addr;
   logic [127:0] head_wdata;
   logic [15:0]  head_be;
+  logic         head_has_bytes;  // some byte enable set
   logic [7:0]   head_tag;
 
   logic         ready_q;
@@ -118,6 +119,12 @@ module host_intake
     head_tag   <= skid_valid ? skid_tag   : host_req_tag;
   end
 
+  // The byte enables also load the partitions' request copies across the spine, so the
+  // dispatch decision takes their OR from a register of its own that stays beside it.
+  always_ff @(posedge head_clk) begin
+    head_has_bytes <= skid_valid ? |skid_be : |host_req_be;
+  end
+
   always_ff @(posedge skid_clk) begin
     skid_op    <= host_req_op;
     skid_addr  <= host_req_addr[31:2];
@@ -144,7 +151,7 @@ module host_intake
   assign is_config_write = head_op == OP_CONFIG_WRITE;
   assign is_config_read  = head_op == OP_CONFIG_READ;
   assign out_of_range    = |head_addr[31:30];
-  assign forward_write   = is_write & ~out_of_range & |head_be;
+  assign forward_write   = is_write & ~out_of_range & head_has_bytes;
   assign forward_read    = is_read & ~out_of_range;
   assign rejected        = (is_write | is_read) & out_of_range;
   assign needs_response  = is_read | is_config_read;

@@ -13,7 +13,7 @@ package markab_pkg;
 
   // SCAN
   parameter int PARTITION_SCAN_CHAINS = 6;
-  parameter int TOP_SCAN_CHAINS       = 8;
+  parameter int TOP_SCAN_CHAINS       = 9;
   parameter int SCAN_CHAINS           = TOP_SCAN_CHAINS + 4 * PARTITION_SCAN_CHAINS;
 
   // BURST ADDRESS
