@@ -19,6 +19,7 @@ set sram_corner {slow slow_1p08V_125C typical typ_1p20V_25C fast fast_1p32V_m55C
 # Reads the technology, cells, SRAM and any hardened blocks, and the Liberty of one corner or
 # of several, each as a corner of its own.
 proc read_views {corners {blocks {}}} {
+    set ::loaded_corners $corners
     read_lef $::tech_lef
     read_lef $::cell_lef
     read_lef $::sram_lef
@@ -72,16 +73,79 @@ proc read_constraints {file} {
     if {$failed} { return -options $options "$file: $message" }
 }
 
-# Wire values of the platform, for parasitics estimated before routing.
+# Wire values of the platform, for parasitics estimated before routing. The platform's via
+# values are a tenth of the technology LEF's, which the extraction and sign-off use, so the
+# vias keep the LEF's.
 proc set_wire_values {} {
+    set cuts {}
+    foreach layer [[ord::get_db_tech] getLayers] {
+        if {[$layer getType] eq "CUT"} { lappend cuts $layer [$layer getResistance] }
+    }
     source $::platform/setRC.tcl
+    foreach {layer ohms} $cuts { $layer setResistance $ohms }
 }
 
-# Parasitics of the routed wires, extracted by the platform's rules and handed to the timer.
+# EXTRACTION
+# The kit's rules are nominal. Sign-off takes the slow corner at 1.12 times their capacitance
+# and the fast corner at 0.88 times, the spread of the kit's other rule sets, so the flow
+# scales its own extraction alike.
+set extraction_rules $platform/rcx_patterns.rules
+set capacitance_scale {slow 1.12 typical 1.0 fast 0.88}
+
+# A copy of the rules with the coupling and ground capacitance of every table scaled, for
+# the repairs after routing, which extract on their own.
+proc scaled_extraction_rules {corner} {
+    set scale [dict get $::capacitance_scale $corner]
+    set channel [open $::extraction_rules]
+    set lines [split [read $channel] \n]
+    close $channel
+    set scaled {}
+    set table ""
+    set rows 0
+    foreach line $lines {
+        set words [regexp -all -inline {\S+} $line]
+        if {[regexp {^Metal \d+ (\S+)} $line -> table]} {
+        } elseif {$table ne "RESOVER" && [llength $words] == 4 && [string is double -strict [lindex $words 0]]} {
+            lassign $words distance coupling ground resistance
+            set line "$distance [expr {$coupling * $scale}] [expr {$ground * $scale}] $resistance"
+            incr rows
+        }
+        lappend scaled $line
+    }
+    if {$rows == 0} { error "no capacitance table found in $::extraction_rules" }
+    set file $::build/extraction_$corner.rules
+    set channel [open $file w]
+    puts -nonewline $channel [join $scaled \n]
+    close $channel
+    return $file
+}
+
+# Parasitics of the routed wires. The nominal extraction is written as NAME_typical.spef, and
+# the slow and fast files differ from it only in the capacitance unit. Each loaded corner
+# reads its own.
 proc annotate_extracted {spef} {
-    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-    write_spef $spef
-    read_spef $spef
+    extract_parasitics -ext_model_file $::extraction_rules
+    set base [file rootname $spef]
+    write_spef ${base}_typical.spef
+    set channel [open ${base}_typical.spef]
+    set nominal [read $channel]
+    close $channel
+    foreach corner {slow fast} {
+        set text $nominal
+        if {![regsub {\*C_UNIT 1 PF} $text "*C_UNIT [dict get $::capacitance_scale $corner] PF" text]} {
+            error "${base}_typical.spef gives no capacitance unit of 1 PF"
+        }
+        set channel [open ${base}_$corner.spef w]
+        puts -nonewline $channel $text
+        close $channel
+    }
+    foreach corner $::loaded_corners {
+        if {[llength $::loaded_corners] > 1} {
+            read_spef -corner $corner ${base}_$corner.spef
+        } else {
+            read_spef ${base}_$corner.spef
+        }
+    }
 }
 
 # Tracks on the cells' grid: 0.48 um across and 0.42 um along the rows up to Metal5,

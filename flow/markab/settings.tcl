@@ -27,17 +27,19 @@ set cts_cluster_size 8
 set cts_max_skew 0.15
 
 # REPAIR
-# Sign-off read the top level's setup up to 0.45 ns below the flow's last report, on the
-# spine's long wires, so repair aims higher here than in the partition.
+# Before routing, the flow times estimated wires. The routed loads of the spine's long wires
+# came out up to 30% above those estimates and setup up to 0.45 ns below, so repairs on
+# estimates keep a quarter of the slew and load limits and 0.5 ns of setup in hand, and cut
+# long wires into pieces that a small buffer can drive whatever the estimate.
 set setup_margin 0.5
-# Sign-off extracts the slow corner with 1.12 times the capacitance of the rules that the
-# flow uses, and the routed load of the spine's long wires came out up to 30% above the
-# estimates. Slew and load limits therefore keep a quarter in hand, and long wires are cut
-# into pieces that a small buffer can drive whatever the estimate.
 set limit_margin 25
 set max_wire_length 500
-# The smallest buffer, strung on the spine's long wires, gave stages of over 1 ns that the
-# flow's estimates read far shorter than sign-off, so the top level leaves it out.
+# After routing, the flow extracts as sign-off does and read the worst setup within 0.05 ns
+# of it (layout run 8), so the repairs there keep twice that.
+set routed_setup_margin 0.1
+set routed_limit_margin 5
+# The smallest buffer, strung on the spine's long wires, gave stages of over 1 ns, so the top
+# level leaves it out.
 set weak_buffers sg13g2_buf_1
 # The SRAMs' hold checks need the larger margin at the fast corner.
 set hold_margin 0.1

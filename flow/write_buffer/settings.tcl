@@ -34,9 +34,11 @@ set cts_max_skew 0.15
 
 # REPAIR
 set setup_margin 0.05
-# Sign-off extracts the slow corner with 1.12 times the capacitance of the rules that the
-# flow uses, so slew and load limits keep that much and a little more in hand.
+# Repairs on estimated wires keep 15% of the slew and load limits in hand. After routing the
+# flow extracts as sign-off does, and keeps 5%.
 set limit_margin 15
+set routed_setup_margin 0.05
+set routed_limit_margin 5
 # The SRAMs' hold checks need the larger margin at the fast corner.
 set hold_margin 0.1
 set repair_corners {slow fast}

@@ -27,7 +27,7 @@ if {$stage eq "5_place"} {
     set ::clock_tree_built 1
     read_constraints $sdc
     set_propagated_clock [all_clocks]
-    annotate_extracted $views/write_buffer_$corner.spef
+    annotate_extracted $views/write_buffer.spef
 }
 write_timing_model -library_name write_buffer_$corner -cell_name write_buffer $views/write_buffer_$corner.lib
 
