@@ -24,11 +24,15 @@ switch [file rootname [file tail $script]] {
 }
 
 # REPAIR ON EXTRACTED WIRES
-# Rounds of repair, routing and extraction, each kept only if it gains.
-proc repair_after_route {rules setup_margin hold_margin limit_margin} {
-    repair_routed_timing -extract_args [list -ext_model_file $rules] \
-        -setup_margin $setup_margin -hold_margin $hold_margin \
+# Rounds of repair, routing and extraction, each kept only if it gains. The command extracts
+# with one set of rules for every corner, so setup and the limits are repaired on the slow
+# corner's rules and hold on the fast corner's.
+proc repair_after_route {setup_rules hold_rules setup_margin hold_margin limit_margin} {
+    repair_routed_timing -extract_args [list -ext_model_file $setup_rules] \
+        -setup_margin $setup_margin -skip_hold \
         -design_args [list -cap_margin $limit_margin -slew_margin $limit_margin]
+    repair_routed_timing -extract_args [list -ext_model_file $hold_rules] \
+        -hold_margin $hold_margin -skip_design
 }
 
 source $script
