@@ -74,15 +74,29 @@ proc read_constraints {file} {
 }
 
 # Wire values of the platform, for parasitics estimated before routing. The platform's via
-# values are a tenth of the technology LEF's, which the extraction and sign-off use, so the
-# vias keep the LEF's.
+# values are a tenth of the technology LEF's, which the extraction and sign-off use, so every
+# cut layer takes the LEF's value again, also in a database that an older flow wrote.
 proc set_wire_values {} {
-    set cuts {}
-    foreach layer [[ord::get_db_tech] getLayers] {
-        if {[$layer getType] eq "CUT"} { lappend cuts $layer [$layer getResistance] }
-    }
     source $::platform/setRC.tcl
-    foreach {layer ohms} $cuts { $layer setResistance $ohms }
+    set channel [open $::tech_lef]
+    set text [read $channel]
+    close $channel
+    set found 0
+    set layer ""
+    set cut 0
+    foreach line [split $text \n] {
+        if {[regexp {^LAYER (\w+)\s*$} $line -> layer]} {
+            set cut 0
+        } elseif {[regexp {^END } $line]} {
+            set layer ""
+        } elseif {$layer ne "" && [regexp {^\s+TYPE\s+CUT\s*;} $line]} {
+            set cut 1
+        } elseif {$cut && [regexp {^\s+RESISTANCE\s+([\d.]+)\s*;} $line -> ohms]} {
+            [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+            incr found
+        }
+    }
+    if {$found == 0} { error "no cut layer with a resistance in $::tech_lef" }
 }
 
 # EXTRACTION

@@ -12,7 +12,7 @@ set_routing_layers -signal $signal_layers
 detailed_route -output_drc $build/reports/8_route_drc.rpt -top_routing_layer $top_signal_layer -verbose 1
 
 # REPAIR ON EXTRACTED WIRES
-repair_after_route [scaled_extraction_rules slow] $routed_setup_margin $hold_margin $routed_limit_margin
+repair_after_route [scaled_extraction_rules slow] [scaled_extraction_rules fast] $routed_setup_margin $hold_margin $routed_limit_margin
 
 # CHECKS
 check_antennas -report_file $build/reports/8_route_antennas.rpt
