@@ -159,8 +159,9 @@ Findings of the plan's review
        chains would be 60 to 80% longer than the partition chains.
      - minor
      - Chains are balanced to about 1,000 flops. With the RTL's 8,453 top
-       flops and 5,861 per partition that gives eight chains at the top and six
-       per partition, 32 in all.
+       flops and 5,861 per partition that gave eight chains at the top and six
+       per partition, 32 in all. The partitions' request and grant registers
+       later brought the top to 9,163 flops, which now has nine chains.
      - the scan shift simulation through every chain
    * - 18
      - The link stages sit about 1.5 mm from their pins, and about 2 ns of

@@ -129,11 +129,11 @@ Name                   Width  Dir  Edge          Budget  Meaning
 clk                    1      in   north centre          the only clock
 rst_n                  1      in   south         3.4 ns  reset, active low, synchronous
 scan_en                1      in   south         3.4 ns  scan shift enable, also test enable of the clock gates
-scan_in                32     in   south         3.4 ns  chain inputs
-scan_out               32     out  south         3.4 ns  chain outputs
+scan_in                33     in   south         3.4 ns  chain inputs
+scan_out               33     out  south         3.4 ns  chain outputs
 =====================  =====  ===  ============  ======  ======================================
 
-Chains 0 to 7 are the top's, and chains 8+6p to 13+6p are those of partition
+Chains 0 to 8 are the top's, and chains 9+6p to 14+6p are those of partition
 p. In the RTL the scan outputs are driven low, because the flow stitches the
 chains.
 
