@@ -89,13 +89,15 @@ $(eval $(call layout_stage,write_buffer,9_final,final.tcl,8_route.odb,flow/write
 define partition_views
 $(WB)/$(2).sum: $(WB)/$(1).odb flow/write_buffer/views.tcl flow/write_buffer/func.sdc $(FLOW_LIBRARY) FORCE
 	$$(update_sum)
-$(foreach corner,slow typical fast,$(WB)/$(2)/write_buffer_$(corner).lib) $(WB)/$(2)/write_buffer.lef &: $(WB)/$(2).sum
+$(foreach corner,slow typical fast,$(WB)/$(2)/write_buffer_$(corner).lib $(WB)/$(2)/write_buffer_$(corner).clock) \
+		$(WB)/$(2)/write_buffer.lef &: $(WB)/$(2).sum
 	$$(foreach corner,slow typical fast,$$(call layout,flow/write_buffer/views.tcl,$(WB),$(WB)/logs/$(2)_$$(corner).log,CORNER=$$(corner) STAGE=$(1) VIEWS=$(WB)/$(2)) &&) true
 endef
 $(eval $(call partition_views,5_place,placed_views))
 $(eval $(call partition_views,9_final,views))
 WB_PLACED_VIEWS := $(WB)/placed_views/write_buffer.lef $(foreach corner,slow typical fast,$(WB)/placed_views/write_buffer_$(corner).lib)
-WB_VIEWS := $(WB)/views/write_buffer.lef $(foreach corner,slow typical fast,$(WB)/views/write_buffer_$(corner).lib)
+WB_VIEWS := $(WB)/views/write_buffer.lef $(foreach corner,slow typical fast,$(WB)/views/write_buffer_$(corner).lib \
+	$(WB)/views/write_buffer_$(corner).clock)
 
 # GDS of the partition with the cells' and SRAMs' layouts.
 CELL_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds

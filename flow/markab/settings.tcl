@@ -25,6 +25,11 @@ set east_pins {{link_out_*}}
 # eight registers.
 set cts_cluster_size 8
 set cts_max_skew 0.15
+# Buffers that delay each partition's clock pin, up to that many, until its registers' mean
+# arrival is within the tolerance of the top's.
+set clock_pin_buffer sg13g2_buf_4
+set clock_pin_stages 6
+set clock_pin_tolerance 0.05
 
 # REPAIR
 # Before routing, the flow times estimated wires. The routed loads of the spine's long wires

@@ -31,6 +31,12 @@ if {$stage eq "5_place"} {
 }
 write_timing_model -library_name write_buffer_$corner -cell_name write_buffer $views/write_buffer_$corner.lib
 
+# The mean clock arrival at the registers, from the clock pin, for the parent's tree. The
+# view's own clock tree paths give only the earliest and the latest register.
+set channel [open $views/write_buffer_$corner.clock w]
+puts $channel [format %.4f [mean_clock_arrival clk]]
+close $channel
+
 # The abstract blocks Metal1 to Metal5 over the whole partition. TopMetal1 holds only the
 # supply straps, which are pins, so its blockage is dropped and the parent may route there
 # between them.
