@@ -160,8 +160,8 @@ Findings of the plan's review
      - minor
      - Chains are balanced to about 1,000 flops. With the RTL's 8,453 top
        flops and 5,861 per partition that gave eight chains at the top and six
-       per partition, 32 in all. The partitions' request and grant registers
-       later brought the top to 9,163 flops, which now has nine chains.
+       per partition, 32 in all. The partitions' request, grant and fill
+       registers later brought the top to 9,574 flops, which now has nine chains.
      - the scan shift simulation through every chain
    * - 18
      - The link stages sit about 1.5 mm from their pins, and about 2 ns of
@@ -332,8 +332,8 @@ specification and the RTL before and after the change. The review compared
 every partition input and every top output cycle by cycle in all twelve
 bench runs on both versions and found them equal, with ``req_*`` differing
 only while ``req_valid`` is low. It found one fault, in the specification.
-It also noted that the fill broadcast (``fill_*``), which still leaves one
-register for all four partitions, arrives 3.63 ns after the mean clock in
+It also noted that the fill broadcast (``fill_*``), which then left one
+register for all four partitions, arrived 3.63 ns after the mean clock in
 layout run 8, 0.12 ns inside the budget, and that the placement step would
 move a copy that ended a top scan chain, which no run has shown.
 
@@ -357,3 +357,78 @@ move a copy that ended a top scan chain, which no run has shown.
        text gives each kind of copy its own time.
      - top-level sign-off of layout run 8 (setup in ``func`` with the 3.4 ns
        input delay)
+
+Review of the late timing changes
+---------------------------------
+
+Two changes made for timing were reviewed against the specification, the
+interface note and the RTL. The host intake now takes the dispatch decision
+from a register of its own that holds the OR of the byte enables
+(``head_has_bytes``), and the top has a ninth scan chain. The fill output
+register of the fill broadcast is split into a copy per partition, and copy p
+is loaded only for fills to partition p. We worked these cases through them
+cycle by cycle:
+
+* ``head_has_bytes`` is clocked by the head register's gated clock with the
+  same skid select, so every edge that loads ``head_be`` loads the OR of the
+  same source. ``head_valid`` is set only by such a load and is cleared by
+  reset, so ``forward_write`` sees ``head_has_bytes`` equal to ``|head_be`` in
+  every cycle with ``head_valid`` high. This holds with the skid in use,
+  after a one-cycle reset and for a request in the first cycle after reset.
+  Scan shift can leave the two unequal with ``head_valid`` set, as it can
+  any two registers, and a reset clears ``head_valid``.
+* The enable of copy p's clock gate is the next value of ``fill_valid[p]``
+  without its reset term. Every edge that sets ``fill_valid[p]`` therefore
+  loads copy p with what the single register loaded. Half 0 goes out with
+  the ``hold_partition`` of half 0 and half 1 with that of half 1, for
+  ``fill_valid`` and for the copy alike, so a half always reaches the copy of
+  the partition whose ``fill_valid`` is raised.
+* The partition reads ``fill_half``, ``fill_entry``, ``fill_data`` and
+  ``fill_bad`` only through its fill input register. That register loads in
+  every cycle, but its contents go on only when the registered ``fill_valid``
+  opens the merge register's gate, and the entry table and port A take the
+  merge register only with ``merge_valid``. The two partition assertions
+  read port A and the grant, never a fill field in a cycle without a fill.
+* A fill in the cycle in which the top enters reset can still load a copy
+  while ``fill_valid`` is held low, as the single register could, and no
+  partition reads it. A fill right after reset loads its copy at the same
+  edge as its ``fill_valid``. Scan shift opens every copy's gate through
+  ``scan_en``, as before.
+
+The partitions therefore see the same fill in every cycle in which they read
+one, and no functional fault was found. All twelve bench runs pass with both
+changes. Two mutants show that the bench notices a fault in either change:
+
+* with copy p's gate taking the partition from ``decoded_target`` instead of
+  ``hold_partition``, run rmw stops with host requests not taken after
+  20,000 cycles,
+* with ``head_has_bytes`` loaded from the port alone, ignoring the skid, the
+  random runs with seeds 1 and 2 read back data that differs from the writes
+  taken before the read.
+
+We did not compare the partition inputs of the two versions cycle by cycle,
+and no synthesis, equivalence, scan or flat timing run has been made on the
+changes. The review found one fault, in the documents.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - A10
+     - The integration notes give the latest partition input of the flat
+       timing check as 3.626 ns (``fill_entry[2]`` of ``u_write_buffer_1``),
+       and the README's table of targets gives 3.63 ns against 3.75 ns. The
+       specification now gives the single fill register 3.79 to 3.82 ns with
+       the flow's corrected extraction, over the budget. An integrator reading
+       the notes would take the partition input budget as met with 0.12 ns to
+       spare, and no flat run on the fill copies has been made.
+     - minor
+     - The notes and the README give the 3.626 ns as the figure of the
+       earlier extraction, state the miss of the single fill register, and
+       show the input budget as unconfirmed until a flat run on the copies.
+     - flat timing check of the next top-level layout run

@@ -1,4 +1,4 @@
-// Corrected fill data, held until its whole burst is checked, then sent toward all four partitions.
+// Corrected fill data, held until its whole burst is checked, then sent to the partition that asked for it.
 module fill_broadcast
   import markab_pkg::*;
 (
@@ -15,11 +15,11 @@ module fill_broadcast
   input  logic [1:0][1:0]       decoded_class,
 
   // PARTITION FILL PORTS
-  output logic [3:0]            fill_valid,
-  output logic                  fill_half,
-  output logic [ENTRY_BITS-1:0] fill_entry,
-  output logic [127:0]          fill_data,
-  output logic [1:0]            fill_bad
+  output logic [3:0]                       fill_valid,
+  output logic [3:0]                       fill_half,
+  output logic [3:0][ENTRY_BITS-1:0]       fill_entry,
+  output logic [3:0][127:0]                fill_data,
+  output logic [3:0][1:0]                  fill_bad
 );
 
   logic       arrive;
@@ -71,21 +71,26 @@ module fill_broadcast
     end
   end
 
-  // FILL OUTPUT REGISTER
-  logic fill_clk;
+  // FILL OUTPUT REGISTERS
+  // Every partition has its own copy, loaded only for that partition, so that the layout
+  // can place each copy at its partition's pins. A single register driving all four
+  // partitions across the die missed their input budget.
+  for (genvar p = 0; p < 4; p++) begin : g_fill
+    logic fill_clk;
 
-  clock_gate u_fill_gate (
-    .clk         (clk),
-    .enable      (send_first | send_second),
-    .test_enable (scan_en),
-    .gated_clk   (fill_clk)
-  );
+    clock_gate u_fill_gate (
+      .clk         (clk),
+      .enable      ((send_first | send_second) & (hold_partition == 2'(p))),
+      .test_enable (scan_en),
+      .gated_clk   (fill_clk)
+    );
 
-  always_ff @(posedge fill_clk) begin
-    fill_half  <= send_second;
-    fill_entry <= hold_entry;
-    fill_data  <= hold_data;
-    fill_bad   <= hold_bad | {2{send_first ? burst_fault : hold_fault}};
+    always_ff @(posedge fill_clk) begin
+      fill_half[p]  <= send_second;
+      fill_entry[p] <= hold_entry;
+      fill_data[p]  <= hold_data;
+      fill_bad[p]   <= hold_bad | {2{send_first ? burst_fault : hold_fault}};
+    end
   end
 
 endmodule

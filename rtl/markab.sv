@@ -143,10 +143,10 @@ module markab
   logic [ENTRY_BITS-1:0]           grant_entry;
   logic [BURST_BITS-1:0]           grant_burst;
   logic [3:0]                      fill_valid;
-  logic                            fill_half;
-  logic [ENTRY_BITS-1:0]           fill_entry;
-  logic [127:0]                    fill_data;
-  logic [1:0]                      fill_bad;
+  logic [3:0]                      fill_half;
+  logic [3:0][ENTRY_BITS-1:0]      fill_entry;
+  logic [3:0][127:0]               fill_data;
+  logic [3:0][1:0]                 fill_bad;
   logic [3:0]                      drain_valid;
   logic [3:0][127:0]               drain_data;
   logic [3:0][15:0]                drain_ecc;
@@ -592,10 +592,10 @@ module markab
     .gnt_entry       (gnt_entry[0]),
     .gnt_burst       (gnt_burst[0]),
     .fill_valid      (fill_valid[0]),
-    .fill_half       (fill_half),
-    .fill_entry      (fill_entry),
-    .fill_data       (fill_data),
-    .fill_bad        (fill_bad),
+    .fill_half       (fill_half[0]),
+    .fill_entry      (fill_entry[0]),
+    .fill_data       (fill_data[0]),
+    .fill_bad        (fill_bad[0]),
     .drain_valid     (drain_valid[0]),
     .drain_data      (drain_data[0]),
     .drain_ecc       (drain_ecc[0]),
@@ -629,10 +629,10 @@ module markab
     .gnt_entry       (gnt_entry[1]),
     .gnt_burst       (gnt_burst[1]),
     .fill_valid      (fill_valid[1]),
-    .fill_half       (fill_half),
-    .fill_entry      (fill_entry),
-    .fill_data       (fill_data),
-    .fill_bad        (fill_bad),
+    .fill_half       (fill_half[1]),
+    .fill_entry      (fill_entry[1]),
+    .fill_data       (fill_data[1]),
+    .fill_bad        (fill_bad[1]),
     .drain_valid     (drain_valid[1]),
     .drain_data      (drain_data[1]),
     .drain_ecc       (drain_ecc[1]),
@@ -666,10 +666,10 @@ module markab
     .gnt_entry       (gnt_entry[2]),
     .gnt_burst       (gnt_burst[2]),
     .fill_valid      (fill_valid[2]),
-    .fill_half       (fill_half),
-    .fill_entry      (fill_entry),
-    .fill_data       (fill_data),
-    .fill_bad        (fill_bad),
+    .fill_half       (fill_half[2]),
+    .fill_entry      (fill_entry[2]),
+    .fill_data       (fill_data[2]),
+    .fill_bad        (fill_bad[2]),
     .drain_valid     (drain_valid[2]),
     .drain_data      (drain_data[2]),
     .drain_ecc       (drain_ecc[2]),
@@ -703,10 +703,10 @@ module markab
     .gnt_entry       (gnt_entry[3]),
     .gnt_burst       (gnt_burst[3]),
     .fill_valid      (fill_valid[3]),
-    .fill_half       (fill_half),
-    .fill_entry      (fill_entry),
-    .fill_data       (fill_data),
-    .fill_bad        (fill_bad),
+    .fill_half       (fill_half[3]),
+    .fill_entry      (fill_entry[3]),
+    .fill_data       (fill_data[3]),
+    .fill_bad        (fill_bad[3]),
     .drain_valid     (drain_valid[3]),
     .drain_data      (drain_data[3]),
     .drain_ecc       (drain_ecc[3]),

@@ -82,8 +82,8 @@ set scan_twins {
 
 # PLACEMENT
 set tie_fanout 8
-# The registers of the partitions' request and grant inputs sit just outside the
+# The registers of the partitions' request, grant and fill inputs sit just outside the
 # partition's halo, next to their pins.
-set registered_inputs {^(req_(valid|read|burst|half|wdata|be)|gnt_)}
+set registered_inputs {^(req_(valid|read|burst|half|wdata|be)|gnt_|fill_)}
 set input_register_gap 6.0
 set placement_density 0.50
