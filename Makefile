@@ -215,15 +215,34 @@ early-markab: $(TOP)/1_synth.v
 # Both levels from the sources to GDS, then the sign-off command on each, the project's own
 # checks and the floorplan checks of both levels. The top level runs even when the partition
 # fails, and the target fails if any does.
+# SIGNOFF_OPTIONS passes --release or --record to both levels' runs, and SIGNOFF_JOBS sets
+# their cores apart from the layout's threads.
+SIGNOFF_JOBS ?= $(THREADS)
+SIGNOFF_OPTIONS ?=
+
 signoff: gds-write_buffer abstract-write_buffer gds-markab
 	status=0; \
-	signoff run $(WRITE_BUFFER_SIGNOFF) -D build=$(BUILD) -j $(THREADS) || status=1; \
-	signoff run $(MARKAB_SIGNOFF) -D build=$(BUILD) -j $(THREADS) || status=1; \
+	signoff run $(WRITE_BUFFER_SIGNOFF) -D build=$(BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS) || status=1; \
+	signoff run $(MARKAB_SIGNOFF) -D build=$(BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS) || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	$(MAKE) -k check-floorplan check-floorplan-markab || status=1; \
 	exit $$status
 
 .PHONY: signoff
+
+# THE KIT'S EXTRA DRC RULES
+# The main and the extra rules on each level's GDS, outside make signoff because the extra
+# rules run on one core for over an hour at the top. Each run has its own output folder, so
+# make -j 2 drc-extra-rules runs both levels side by side.
+drc-extra-rules-write_buffer: gds-write_buffer
+	signoff run signoff/write_buffer_extra_rules.toml --only drc -D build=$(BUILD) \
+		--out $(BUILD)/signoff/write_buffer_extra_rules
+drc-extra-rules-markab: gds-markab
+	signoff run signoff/markab_extra_rules.toml --only drc -D build=$(BUILD) \
+		--out $(BUILD)/signoff/markab_extra_rules
+drc-extra-rules: drc-extra-rules-write_buffer drc-extra-rules-markab
+
+.PHONY: drc-extra-rules drc-extra-rules-write_buffer drc-extra-rules-markab
 
 # CONTINUOUS INTEGRATION
 ci-layout: place-write_buffer check-floorplan check-floorplan-fails equiv-write_buffer early-write_buffer early-markab
