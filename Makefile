@@ -176,8 +176,57 @@ $(WB)/final/write_buffer.png: $(WB)/9_final.odb flow/lib/picture.tcl
 $(TOP)/final/markab.png: $(TOP)/9_final.odb flow/lib/picture.tcl
 	$(call picture,markab,$(TOP)/final/markab.def,$@,700,BLOCK_VIEWS=$(WB)/views)
 
-picture-write_buffer: $(WB)/5_place.png $(WB)/final/write_buffer.png
-picture-markab: $(TOP)/5_place.png $(TOP)/final/markab.png
+# Registers coloured by module over the macros, for the README. The script needs the GUI,
+# which offscreen Qt gives without a display. The GUI always exits with status 0, so the
+# image alone shows that the run went through.
+# $(call floorplan_picture,level,def,image,width,more variables)
+floorplan_picture = rm -f $(3); $(5) DEF=$(2) IMAGE=$(3) WIDTH=$(4) \
+	openroad -gui -no_init -no_splash flow/lib/floorplan_picture.tcl > $(BUILD)/$(1)/logs/floorplan_picture.log 2>&1; \
+	test -f $(3) || { tail -20 $(BUILD)/$(1)/logs/floorplan_picture.log; exit 1; }
+
+$(WB)/final/write_buffer_floorplan.png: $(WB)/9_final.odb flow/lib/floorplan_picture.tcl
+	$(call floorplan_picture,write_buffer,$(WB)/final/write_buffer.def,$@,800)
+$(TOP)/final/markab_floorplan.png: $(TOP)/9_final.odb flow/lib/floorplan_picture.tcl
+	$(call floorplan_picture,markab,$(TOP)/final/markab.def,$@,900,BLOCK_VIEWS=$(WB)/views)
+
+picture-write_buffer: $(WB)/5_place.png $(WB)/final/write_buffer.png $(WB)/final/write_buffer_floorplan.png
+picture-markab: $(TOP)/5_place.png $(TOP)/final/markab.png $(TOP)/final/markab_floorplan.png
+
+# The top level's global-route congestion over its floorplan, and the buses through each
+# region. The router's report names the nets after its routed repair, so the nets are read
+# from the final DEF.
+$(TOP)/reports/7_groute_congestion.png: $(TOP)/9_final.odb scripts/congestion_picture.py
+	python3 scripts/congestion_picture.py --report $(TOP)/reports/7_groute_congestion.rpt \
+		--def $(TOP)/final/markab.def --lef $(PLATFORM)/lef/sg13g2_stdcell.lef \
+		--lef $(SRAM_VIEWS)/lef/$(SRAM).lef --lef $(WB)/views/write_buffer.lef --sram $(SRAM) \
+		--image $@ --buses 4 > $(TOP)/reports/7_groute_congestion.txt
+	cat $(TOP)/reports/7_groute_congestion.txt
+
+congestion-markab: $(TOP)/reports/7_groute_congestion.png
+
+# PIN TABLES
+# The integration notes' pin tables, from the top level's final DEF and the partition's
+# abstract. On a missing port or a pin off its edge the script fails and leaves the tables
+# as they were.
+PIN_TABLE_ABSTRACT := ABSTRACT=$(WB)/views/write_buffer.lef
+
+pin-tables: $(TOP)/9_final.odb $(WB_VIEWS) scripts/pin_tables.tcl
+	DEF=$(TOP)/final/markab.def $(PIN_TABLE_ABSTRACT) OUTPUT=doc/pins.rst \
+		openroad -no_init -no_splash -exit scripts/pin_tables.tcl > $(TOP)/reports/pin_tables.txt 2>&1 \
+		|| { grep -v '^\[INFO' $(TOP)/reports/pin_tables.txt | tail -20; exit 1; }
+	tail -1 $(TOP)/reports/pin_tables.txt
+
+# A copy of the DEF with link_in_valid moved from the west edge to the east.
+MOVED_PIN := $(BUILD)/pin_tables/moved_pin
+pin-tables-fails: $(TOP)/9_final.odb $(WB_VIEWS) scripts/pin_tables.tcl tests/cases/pin_moved_east.tcl
+	rm -rf $(MOVED_PIN)
+	mkdir -p $(MOVED_PIN)
+	DEF=$(TOP)/final/markab.def $(PIN_TABLE_ABSTRACT) MOVED_DEF=$(MOVED_PIN)/markab.def \
+		openroad -no_init -no_splash -exit tests/cases/pin_moved_east.tcl > $(MOVED_PIN)/move.log 2>&1
+	DEF=$(MOVED_PIN)/markab.def $(PIN_TABLE_ABSTRACT) OUTPUT=$(MOVED_PIN)/pins.rst \
+		openroad -no_init -no_splash -exit scripts/pin_tables.tcl > $(MOVED_PIN)/check.txt 2>&1; test $$? -eq 1
+	grep 'FAIL markab: link_in_valid (crossing bus in) is on the east edge, not the west edge' $(MOVED_PIN)/check.txt
+	test ! -e $(MOVED_PIN)/pins.rst
 
 # FLOORPLAN CHECKS
 # The placed design against the floorplan and scan targets. The bad case must fail.
@@ -244,6 +293,84 @@ drc-extra-rules: drc-extra-rules-write_buffer drc-extra-rules-markab
 
 .PHONY: drc-extra-rules drc-extra-rules-write_buffer drc-extra-rules-markab
 
+# HAND-OFF
+# The views for chip integration, gathered after make signoff from the same build folder
+# into $(BUILD)/handoff, which every run writes anew and ends with MANIFEST.tsv.
+HANDOFF := $(BUILD)/handoff
+HANDOFF_CORNERS := slow typical fast
+
+# The final stage writes each corner's parasitics beside its database.
+TOP_SPEF := $(foreach corner,$(HANDOFF_CORNERS),$(TOP)/final/markab_$(corner).spef)
+WB_SPEF := $(foreach corner,$(HANDOFF_CORNERS),$(WB)/final/write_buffer_$(corner).spef)
+$(TOP_SPEF): $(TOP)/9_final.odb
+	@test $@ -nt $< || { echo "$@ is missing or older than $<"; exit 1; }
+$(WB_SPEF): $(WB)/9_final.odb
+	@test $@ -nt $< || { echo "$@ is missing or older than $<"; exit 1; }
+
+# Abstract and timing views of the top level, made as the partition's are, one session per
+# corner on that corner's parasitics.
+TOP_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(TOP)/views/markab_$(corner).lib)
+$(TOP)/views.sum: $(TOP)/9_final.odb $(TOP_SPEF) flow/handoff/views.tcl flow/markab/func.sdc $(WB_VIEWS) \
+		$(FLOW_LIBRARY) FORCE
+	$(update_sum)
+$(TOP_LIBS) $(TOP)/views/markab.lef &: $(TOP)/views.sum
+	$(foreach corner,$(HANDOFF_CORNERS),$(call layout,flow/handoff/views.tcl,$(TOP),$(TOP)/logs/views_$(corner).log,\
+		$(TOP_VARIABLES) CORNER=$(corner) VIEWS=$(TOP)/views SPEF=$(TOP)/final/markab_$(corner).spef) &&) true
+
+# The run that writes the hand-off, named in the constraints and the manifest.
+HANDOFF_COMMIT = $(shell git rev-parse HEAD)
+HANDOFF_TREE = $(if $(shell git status --porcelain),modified,clean)
+
+HANDOFF_MODES := func shift
+
+# $(call handoff_sdc,level,mode,more variables)
+handoff_sdc = $(call layout,flow/handoff/sdc.tcl,$(BUILD)/$(1),$(BUILD)/$(1)/logs/handoff_$(2).log,\
+	$(3) LEVEL=$(1) MODE=$(2) SPEF=$(BUILD)/$(1)/final/$(1)_slow.spef SDC=$(HANDOFF)/sdc/$(1)_$(2).sdc \
+	RUN='commit $(HANDOFF_COMMIT) ($(HANDOFF_TREE) tree)')
+
+# The SRAM's layout holds empty placeholder cells of its bit cell kit.
+GDS_CHECK := --top markab --cell write_buffer=4 --cell $(SRAM)=20 \
+	--allow-empty 'RM_IHPSG13_2P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)'
+
+# The flat timing reports come from make signoff's own checks, so they must be newer than
+# both final databases.
+FLAT_REPORTS := summary.txt setup_clk.rpt setup_ports.rpt hold_clk.rpt hold_ports.rpt
+handoff: $(TOP)/final/markab.gds $(TOP_LIBS) $(TOP)/views/markab.lef $(WB_VIEWS) $(TOP_SPEF) $(WB_SPEF) \
+		check-handoff-fails
+	@for session in $(FLAT_SESSIONS); do \
+	  summary=$(CHECKS)/flat_timing/$$session/summary.txt; \
+	  grep -qs '^FLAT TIMING \(PASSED\|FAILED\)' $$summary || { echo "$$summary is missing or unfinished"; exit 1; }; \
+	  for database in $(TOP)/9_final.odb $(WB)/9_final.odb; do \
+	    test $$summary -nt $$database || { echo "$$summary is older than $$database"; exit 1; }; \
+	  done; \
+	done
+	rm -rf $(HANDOFF)
+	mkdir -p $(addprefix $(HANDOFF)/,gds lef lib verilog spef sdc)
+	cp $(TOP)/final/markab.gds $(HANDOFF)/gds/
+	python3 scripts/check_gds.py check $(GDS_CHECK) $(HANDOFF)/gds/markab.gds > $(HANDOFF)/gds/check.txt \
+		|| { cat $(HANDOFF)/gds/check.txt; exit 1; }
+	cp $(TOP)/views/markab.lef $(WB)/views/write_buffer.lef $(HANDOFF)/lef/
+	cp $(TOP_LIBS) $(filter %.lib,$(WB_VIEWS)) $(HANDOFF)/lib/
+	cp $(TOP)/final/markab.v $(WB)/final/write_buffer.v $(HANDOFF)/verilog/
+	cp $(TOP_SPEF) $(WB_SPEF) $(HANDOFF)/spef/
+	$(foreach mode,$(HANDOFF_MODES),$(call handoff_sdc,write_buffer,$(mode)) && \
+		$(call handoff_sdc,markab,$(mode),$(TOP_VARIABLES)) &&) true
+	for session in $(FLAT_SESSIONS); do \
+	  mkdir -p $(HANDOFF)/flat_timing/$$session && \
+	  cp $(addprefix $(CHECKS)/flat_timing/$$session/,$(FLAT_REPORTS)) $(HANDOFF)/flat_timing/$$session/ || exit 1; \
+	done
+	python3 scripts/handoff_manifest.py --commit $(HANDOFF_COMMIT) --tree $(HANDOFF_TREE) \
+		--build $(abspath $(BUILD)) $(HANDOFF)
+
+# The top GDS with the partition's cell emptied must fail the check.
+check-handoff-fails: $(TOP)/final/markab.gds
+	@mkdir -p $(CHECKS)/handoff
+	python3 scripts/check_gds.py empty --cell write_buffer $< $(CHECKS)/handoff/empty_partition.gds
+	python3 scripts/check_gds.py check $(GDS_CHECK) $(CHECKS)/handoff/empty_partition.gds \
+		> $(CHECKS)/handoff/gds_check_fails.txt; test $$? -eq 1
+	grep '^FAIL write_buffer has no shapes on Activ, GatPoly, Metal1' $(CHECKS)/handoff/gds_check_fails.txt
+	rm $(CHECKS)/handoff/empty_partition.gds
+
 # CONTINUOUS INTEGRATION
 ci-layout: place-write_buffer check-floorplan check-floorplan-fails equiv-write_buffer early-write_buffer early-markab
 
@@ -252,7 +379,7 @@ ci-layout: place-write_buffer check-floorplan check-floorplan-fails equiv-write_
 	cts-write_buffer groute-write_buffer route-write_buffer final-write_buffer gds-write_buffer \
 	cts-markab groute-markab route-markab final-markab gds-markab \
 	picture-markab check-floorplan check-floorplan-markab check-floorplan-fails early-write_buffer \
-	early-markab ci-layout
+	early-markab ci-layout pin-tables pin-tables-fails handoff check-handoff-fails congestion-markab
 
 # PROJECT TESTS
 # The README's test command. Each step's log is in build/ci/.

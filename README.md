@@ -77,6 +77,7 @@ Other targets:
 |---|---|
 | `make signoff` | every level from a clean checkout to GDS, the sign-off command at both levels, the project's own checks and both levels' floorplan checks |
 | `make check-floorplan-markab` | the placed top level against its floorplan and scan targets |
+| `make handoff` | after `make signoff`, the views for chip integration in `build/handoff/`: the assembled GDS, both levels' LEF, Liberty at three corners, netlists, SPEF and stand-alone SDC, the flat timing reports and a manifest with checksums |
 | `make own-checks` | scan shift through every chain, four-state reset simulation, flat timing across both levels, clock arrival at port registers |
 | `make -C model murphi` | the two protocol models (outside CI; needs the Debian package rumur) |
 | `make -C tb all` | the twelve testbench runs in Verilator |
