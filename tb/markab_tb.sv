@@ -316,6 +316,12 @@ module markab_tb;
   int           same_bank_writes; // write grants two cycles apart to one bank
   int           prompt_reads;     // read grants in the cycle the read was taken
   int           last_write_bank_cycle[8];
+  int           offers[8];               // new candidates of bank b
+  int           first_offer[8];          // -1 arms the record of bank b's next new candidate cycle
+  bit           offer_waits_on;
+  int           offers_before[bit [24:0]];  // offers of the burst's bank when its full burst was taken
+  int           offer_wait_max;
+  int           offer_waits_seen;
 
   // OCCUPANCY AND URGENT HINTS
   // A beat taken and not yet seen on the DFI may hold an entry, so the sum per partition bounds
@@ -1360,7 +1366,20 @@ module markab_tb;
   // no doubt.
   function automatic void check_new_candidate(int b, logic [24:0] burst);
     bit waits;
+    int waited;
     waits = read_pending(burst);
+    if (first_offer[b] < 0)
+      first_offer[b] = cycle;
+    if (offers_before.exists(burst)) begin
+      waited = offers[b] - offers_before[burst];
+      if (waited > offer_wait_max)
+        offer_wait_max = waited;
+      offer_waits_seen++;
+      if (waited > WRITE_BUFFER_DEPTH + 16)
+        fail($sformatf("bank %0d offers burst %07h after %0d other candidates since its write", b, burst, waited));
+      offers_before.delete(burst);
+    end
+    offers[b]++;
     if (trace)
       $display("trace %0d: candidate bank %0d burst %07h rmw %b urgent %b, read waiting %b, entries in use at most %0d",
                cycle, b, burst, sch_wr_rmw[b], sch_wr_urgent[b], waits, pending_peak_before[b]);
@@ -1444,6 +1463,8 @@ module markab_tb;
           written_since_reset[burst] = 1;
           if (host_req_be != 16'h0)
             set_pending(burst, (pending_beats.exists(burst) ? pending_beats[burst] : 0) + 1);
+          if (offer_waits_on && host_req_addr[4] && host_req_be == 16'hFFFF)
+            offers_before[burst] = offers[burst[23:21]];
           if (measure_writes) begin
             if (write_beats == 0)
               write_first = cycle;
@@ -2191,7 +2212,12 @@ module markab_tb;
       pending_peak_before[b] = 0;
       urgent_expected[b] = -1;
       offer_floor[b] = 0;
+      offers[b] = 0;
+      first_offer[b] = 0;
     end
+    offer_waits_on = 0;
+    offer_wait_max = 0;
+    offer_waits_seen = 0;
     for (int p = 0; p < 4; p++) begin
       partition_pending[p] = 0;
       partition_reads[p] = 0;
@@ -2501,7 +2527,9 @@ module markab_tb;
   // Every entry of every partition takes a fill. The half-0 beats come first, so that all entries
   // are in use before any is written, then the half-1 beats. Partial entries of a full partition
   // are eligible at once, and with FLUSH_DELAY at 255 and no reads that is the only reason, so
-  // every candidate offered while the grants are held must be urgent.
+  // every candidate offered while the grants are held must be urgent. Both banks of a partition
+  // can then pick in the same cycle, and the turn alternates every cycle, so their first
+  // candidates reach the port one cycle apart.
   task automatic fill_sweep(logic [15:0] enables, bit bad_fills);
     logic [24:0] bursts[$];
     int          start;
@@ -2510,6 +2538,8 @@ module markab_tb;
     sched_write_hold = 8'hFF;
     start = cycle;
     expect_urgent(1, start + 3 * 64);
+    for (int b = 0; b < 8; b++)
+      first_offer[b] = -1;
     for (int i = 0; i < 4 * WRITE_BUFFER_DEPTH; i++) begin
       bursts.push_back(random_burst(i % 8));
       write_beat(bursts[i], 1'b0, random128(), bad_fills ? partial_enables() : enables);
@@ -2523,9 +2553,79 @@ module markab_tb;
       write_beat(bursts[i], 1'b1, random128(), bad_fills ? partial_enables() : enables);
     step(40);
     expect_urgent(-1, 0);
+
+    // First candidates of the two banks
+    for (int p = 0; p < 4; p++) begin
+      if (first_offer[p] <= 0 || first_offer[p + 4] <= 0 || first_offer[p] > start + 3 * 64
+          || first_offer[p + 4] > start + 3 * 64)
+        fail($sformatf("bench: partition %0d offered no candidate in one bank while nearly full (cycles %0d and %0d, sweep from %0d)",
+                       p, first_offer[p], first_offer[p + 4], start));
+      else if (first_offer[p + 4] - first_offer[p] != 1 && first_offer[p] - first_offer[p + 4] != 1)
+        fail($sformatf("first candidates of banks %0d and %0d in cycles %0d and %0d, not one cycle apart",
+                       p, p + 4, first_offer[p], first_offer[p + 4]));
+    end
+    for (int b = 0; b < 8; b++)
+      first_offer[b] = 0;
     sched_write_hold = 8'h00;
     wait_drained();
     fill_faults.delete();
+    set_flush_delay(32);
+  endtask
+
+  // Each partition fills 28 entries with full bursts of one bank while the bank is held, and a
+  // stream of further bursts then refills the entries that the grants free. A round robin offers
+  // every burst before its bank has offered WRITE_BUFFER_DEPTH - 1 others after it became
+  // eligible, and a fixed priority starves the entries at one end. The limit adds 17 for the
+  // candidates that were picked before the burst became eligible.
+  task automatic round_robin_sweep(int side);
+    logic [24:0] bursts[4][$];
+    logic [24:0] burst;
+    int          busy;
+    int          start;
+    set_flush_delay(255);
+    offer_waits_on = 1;
+    offer_wait_max = 0;
+    offer_waits_seen = 0;
+    for (int p = 0; p < 4; p++)
+      sched_write_hold[4 * side + p] = 1'b1;
+    for (int i = 0; i < WRITE_BUFFER_DEPTH - 4; i++)
+      for (int p = 0; p < 4; p++) begin
+        bursts[p].push_back(random_burst(4 * side + p));
+        write_burst(bursts[p][$], random256());
+      end
+    wait_sent();
+    step(20);
+    sched_write_hold = 8'h00;
+
+    // The stream keeps at most 28 bursts of a partition unwritten, so that no entry becomes
+    // eligible as nearly full with only its first beat.
+    for (int i = 0; i < 2 * WRITE_BUFFER_DEPTH; i++)
+      for (int p = 0; p < 4; p++) begin
+        start = cycle;
+        do begin
+          busy = 0;
+          foreach (bursts[p][k])
+            if (!pending_beats.exists(bursts[p][k]) || pending_beats[bursts[p][k]] != 0)
+              busy++;
+          if (busy >= WRITE_BUFFER_DEPTH - 4)
+            step();
+          if (cycle - start > 2000) begin
+            fail($sformatf("bench: bursts of partition %0d not written after 2000 cycles", p));
+            end_run();
+          end
+        end while (busy >= WRITE_BUFFER_DEPTH - 4);
+        burst = random_burst(4 * side + p);
+        bursts[p].push_back(burst);
+        write_burst(burst, random256());
+      end
+    wait_drained();
+    offer_waits_on = 0;
+    if (offer_waits_seen != 4 * (3 * WRITE_BUFFER_DEPTH - 4))
+      fail($sformatf("bench: %0d of %0d bursts of the round-robin sweep were seen offered after their write",
+                     offer_waits_seen, 4 * (3 * WRITE_BUFFER_DEPTH - 4)));
+    offers_before.delete();
+    $display("round robin, banks %0d to %0d: at most %0d other candidates ahead of a burst", 4 * side,
+             4 * side + 3, offer_wait_max);
     set_flush_delay(32);
   endtask
 
@@ -3061,6 +3161,10 @@ module markab_tb;
 
     // Urgent flag of a candidate that a read waits on, and of one that none does
     urgent_cases();
+
+    // Round robin among the entries of each bank
+    round_robin_sweep(0);
+    round_robin_sweep(1);
 
     // A long hold while one partition fills up
     sched_hold_until = cycle + 400;
