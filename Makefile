@@ -334,7 +334,7 @@ GDS_CHECK := --top markab --cell write_buffer=4 --cell $(SRAM)=20 \
 
 # The flat timing reports come from make signoff's own checks, so they must be newer than
 # both final databases.
-FLAT_REPORTS := summary.txt setup_clk.rpt setup_ports.rpt hold_clk.rpt hold_ports.rpt
+FLAT_REPORTS := summary.txt setup_clk.rpt setup_ports.rpt hold_clk.rpt hold_ports.rpt boundary.rpt
 handoff: $(TOP)/final/markab.gds $(TOP_LIBS) $(TOP)/views/markab.lef $(WB_VIEWS) $(TOP_SPEF) $(WB_SPEF) \
 		check-handoff-fails
 	@for session in $(FLAT_SESSIONS); do \

@@ -110,6 +110,27 @@ foreach {side name} {max setup min hold} {
     }
 }
 
+# PATHS ACROSS THE BOUNDARIES
+# The worst setup and hold path between registers through each partition's inputs and
+# through its outputs, for the hand-off. Reported only: the budgets below judge these paths.
+set crossing [open $reports/boundary.rpt w]
+puts $crossing [format "%-17s %-8s %-5s %9s  %s" partition through check "slack" "path"]
+foreach partition $partitions {
+    foreach direction {input output} {
+        set pins [get_pins -filter "direction == $direction" $partition/*]
+        foreach {side name} {max setup min hold} {
+            set worst [find_timing_paths -from [all_registers] -through $pins -to [all_registers] \
+                -path_delay $side -group_path_count 1 -sort_by_slack]
+            if {![llength $worst]} { error "no $name path through the ${direction}s of $partition" }
+            set path [lindex $worst 0]
+            puts $crossing [format "%-17s %-8s %-5s %9s  %s to %s" $partition ${direction}s $name \
+                [ns [$path slack]] [get_full_name [get_property $path startpoint]] \
+                [get_full_name [get_property $path endpoint]]]
+        }
+    }
+}
+close $crossing
+
 # CLOCK ARRIVAL
 # At each register, midway between early and late, grouped by level. Clock gates and macros
 # are no sinks of the tree. Each partition's budgets count from the mean over its own

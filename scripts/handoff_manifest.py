@@ -8,7 +8,7 @@ LEVELS = ("markab", "write_buffer")
 CORNERS = ("slow", "typical", "fast")
 MODES = ("func", "shift")
 FLAT_SESSIONS = ("func_slow", "func_fast", "shift_slow", "shift_fast")
-FLAT_REPORTS = ("summary.txt", "setup_clk.rpt", "setup_ports.rpt", "hold_clk.rpt", "hold_ports.rpt")
+FLAT_REPORTS = ("summary.txt", "setup_clk.rpt", "setup_ports.rpt", "hold_clk.rpt", "hold_ports.rpt", "boundary.rpt")
 
 
 def expected_files():
