@@ -5,8 +5,10 @@ Each row is one run of the layout flow from the netlist to GDS. Slack is in ns
 at the slow corner for setup and at the fast corner for hold, read by the
 sign-off command on extracted parasitics where a sign-off run followed, and
 by the flow's last report otherwise (marked "flow"). TNS is the total of the
-failing setup slacks. Overflow is the global router's, after its
-adjustments. DRC counts the router's markers, and "pass" means that the
+failing setup slacks. Overflow counts the gcell edges that hold more wires
+than their full track capacity after the global-route stage's last route
+(``markab_congestion.rst`` defines it and gives the edges over the adjusted
+capacity too). DRC counts the router's markers, and "pass" means that the
 sign-off KLayout deck ran and found none. Area is the standard-cell area
 without fill, SRAMs or partitions.
 
@@ -24,6 +26,12 @@ Run  Level         Stage reached  Setup slack  TNS     Hold slack   Overflow  DR
 6    markab        GDS, partial   +0.371       0       +0.055       0         0        n/a
 7    markab        GDS, partial   +0.562       0       +0.008       0         0        n/a
 8    markab        GDS, sign-off  +0.065       0       +0.075       0         0, pass  942,380
+9    write_buffer  GDS, partial   +1.206       0       +0.059       0         0        572,024
+9    markab        GDS, partial   +0.168       0       +0.093       0         0        941,231
+10   write_buffer  GDS, sign-off  +1.206       0       +0.121       0         0, pass  572,385
+10   markab        GDS, partial   +0.262       0       +0.091       3         0        935,755
+11   markab        GDS, partial   +0.218       0       +0.079       2         0        937,089
+12   markab        GDS, sign-off  +0.203       0       +0.079       0         0, pass  961,231
 ===  ============  =============  ===========  ======  ===========  ========  =======  ===============
 
 Run 1 of the top level was judged by a partial sign-off run (slack, clocks,
@@ -53,8 +61,38 @@ both levels (``signoff_run8.rst``). Its top-level chains hold 1,145 and 1,146
 flops, over the floorplan check's 1,100, because the copies added 681 flops
 to eight chains.
 
+Runs 9 to 12 were built in folders named s3 to s6, the names that some
+commit messages use. They took the flow's extraction as sign-off makes it
+(``flow_signoff_correlation.rst``): run 9 with the technology's via
+resistance and scaled capacitance, run 10 with the hold repair on the fast
+corner's capacitance, run 11 with the partitions' clock pins delayed to the
+top's mean arrival, and run 12 with a fill register per partition
+(``electrical_and_budgets.rst``) and nine top-level scan chains. Runs 11 and
+12 reuse run 10's partition, which a clean build reproduces to the byte. Runs
+9 to 11 were judged by partial sign-off runs (slack and electrical) and the
+project's flat timing check, which failed the partitions' fill input budget
+on runs 10 and 11. Run 12 is the closing layout: the whole sign-off of both
+levels ran on it from a clean checkout (``release_1_0.rst``).
+
 Records
 -------
+
+- ``release_1_0.rst``: the closing run, one ``make signoff`` from a clean
+  checkout with the release bars, and the hand-off views of release 1.0.
+- ``flow_signoff_correlation.rst``: why the flow read timing better than
+  sign-off, the extraction that now agrees, and the margins set from the
+  residual.
+- ``top_setup_paths.rst``: the twenty worst setup paths of runs 8 and 12 by
+  cause, and the byte-enable register beside the dispatch logic.
+- ``electrical_and_budgets.rst``: the load and slew limits, the fill input
+  budget, the partitions' clock pins, and the worst pins and budgets of
+  run 12.
+- ``markab_congestion.rst``: the congestion figures of runs 6 to 12, the
+  top level's congestion picture and the buses through the crowded spine.
+- ``extra_drc_rules.rst``: the kit's main and extra DRC rules on the closing
+  GDS of both levels.
+- ``flat_timing_closing.rst``: flat timing of the closing layout, with the
+  worst paths across the partition boundary.
 
 - ``signoff_run8.rst``: the verdict lines of both levels' whole sign-off on
   layout run 8, and the main figures of the top level's report.
@@ -78,6 +116,9 @@ Records
 Pictures
 --------
 
-``write_buffer_layout.png`` and ``markab_layout.png`` show the routed
-partition and top level of the last run (``make picture-write_buffer
-picture-markab``).
+``markab_floorplan.png`` and ``write_buffer_floorplan.png`` show the module
+groups of the top level and the partition over their macros, and
+``write_buffer_layout.png`` and ``markab_layout.png`` the routed layouts, all
+of run 12 (``make picture-write_buffer picture-markab``).
+``markab_congestion.png`` shows the top level's global-route congestion
+(``make congestion-markab``).
