@@ -8,13 +8,23 @@ address that was meant to be read. It is built in IHP SG13G2 at 133 MHz as one t
 level, `markab`, with four placements of a hardened write-buffer partition,
 `write_buffer`, and 20 SRAM macros.
 
-![Routed top level](runs/markab_layout.png)
+![Top level: registers of each unit coloured over the partitions and return-buffer SRAMs, with both crossing-bus stages](runs/markab_floorplan.png)
+
+![Partition: registers of each unit coloured beside its four SRAMs](runs/write_buffer_floorplan.png)
 
 The specification is in `doc/spec.rst`, the ports, registers and ordering rules in
-`doc/interface.rst`, the code table in `doc/code.rst` and the review findings in
-`doc/design_review.rst`. Run records are in `runs/`.
+`doc/interface.rst`, the integration notes for the chip team in `doc/integration.rst`,
+the code table in `doc/code.rst` and the review findings in `doc/design_review.rst`.
+Run records are in `runs/`.
+
+**Release 1.0** was built from commit 395829a: one `make signoff` with the release bars
+on a clean checkout gave SIGNOFF PASS at both levels, with the project's own checks and both floorplan checks passing, and `make handoff` built the views for chip
+integration (`runs/release_1_0.rst`).
 
 ## Targets and results
+
+All results are from the release run on commit 395829a (top-level layout run 12 with
+partition layout run 10), unless the source says otherwise.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
@@ -22,42 +32,47 @@ The specification is in `doc/spec.rst`, the ports, registers and ordering rules 
 | Read throughput | at least 2.13 GB/s | 2.1333 GB/s | bench run test=workload |
 | Write grant to first DFI write beat | at most 8 cycles | 7 cycles | bench run test=workload |
 | Crossing bus latency | exactly 2 cycles | 2 (min and max) | bench run test=workload |
-| Sign-off, partition | SIGNOFF PASS | PASS, 28 checks | sign-off of layout run 3 on the present RTL |
-| Sign-off, top level | SIGNOFF PASS | PASS, 30 checks | sign-off of layout run 8 |
-| Setup, slow corner, 7.5 ns, 5% OCV | slack at least 0 | partition +1.291 ns, top +0.065 ns (partition by its views) | sign-off of layout runs 3 and 8 |
-| Hold, fast corner | slack at least 0 | partition +0.102 ns, top +0.075 ns | sign-off of layout runs 3 and 8 |
-| Flat timing, both levels, slow and fast, both modes | slack at least 0 | setup +0.065 ns, hold +0.076 ns | flat timing check on runs 3 and 8 |
-| Partition input budget, four placements | 3.75 ns | 3.63 ns | flat timing check on runs 3 and 8 |
-| Partition output budget, four placements | 3.75 ns | 2.90 ns | flat timing check on runs 3 and 8 |
-| Skew at port registers | at most 0.5 ns | top 0.180 ns, partition 0.089 ns | sign-off of layout runs 3 and 8 |
-| Static IR drop, both levels together | 3% | 0.146% (top 0.096%, partition 0.050%) | sign-off of layout runs 3 and 8 |
-| Partition utilization | 52% | 51.5% | layout run 3 |
-| Partition aspect | 3:2 | 1,627.68 x 1,084.86 um core (1.500) | layout run 3 |
-| Die aspect | about 2:1, long side east-west | 4,558.56 x 2,279.34 um (2.000) | layout run 8 |
+| Sign-off, partition | SIGNOFF PASS | PASS, 30 checks, release bars | release run |
+| Sign-off, top level | SIGNOFF PASS | PASS, 31 checks, release bars | release run |
+| Setup, slow corner, 7.5 ns, 5% OCV | slack at least 0 | partition +1.206 ns, top +0.203 ns (partition by its views) | release run |
+| Hold, fast corner | slack at least 0 | partition +0.121 ns, top +0.079 ns | release run |
+| Flat timing, both levels, slow and fast, both modes | slack at least 0 | setup +0.340 ns, hold +0.100 ns, between registers | flat timing check, release run |
+| Partition input budget, four placements | 3.75 ns | 3.50 ns | flat timing check, release run |
+| Partition output budget, four placements | 3.75 ns | 3.26 ns | flat timing check, release run |
+| Skew at port registers | at most 0.5 ns | top 0.142 ns, partition 0.087 ns | release run |
+| Static IR drop, both levels together | 3% | 0.147% (top 0.097%, partition 0.051%) | release run |
+| Partition utilization | 52% | 54.2% with taps, buffers and tree | release run |
+| Partition aspect | 3:2 | 1,627.68 x 1,084.86 um core (1.500) | release run |
+| Die aspect | about 2:1, long side east-west | 4,558.56 x 2,279.34 um (2.000) | release run |
 | Channels between partitions | at most 50 um | 50 um | floorplan check |
-| Scan chains | about 1,000 flops | 6 x 976-977 per partition; 8 x 1,145-1,146 at the top (missed) | scan shift and floorplan checks on run 8 |
-| Partition cells | estimate 18,000 | 18,315 synthesized at depth 32 | trial synthesis |
-| Top cells | estimate 14,000 | 23,482 synthesized | sign-off of layout run 8 |
-| Mutants caught, top and partition | 26 of 30, 14 of 20 | 30 of 30 and 18 of 20; 26 of 30 and 20 of 20 | sign-off of layout runs 3 and 8 |
-| Coverage, top and partition | 90% | 99.9% lines, 99.4% branches; 100% | sign-off of layout runs 3 and 8 |
+| Scan chains | about 1,000 flops | 6 x 976-977 per partition, 9 x 1,063-1,064 at the top | floorplan and scan shift checks |
+| Placed cells, whole design | about 86,000 | 149,905 placed (top 45,549, partition 26,089 each); 93,345 logic cells synthesized, buffers and ties aside | release run |
+| Mutants caught, top and partition | 26 of 30, 14 of 20 | 30 of 30 and 20 of 20; 27 of 30 and 20 of 20 | release run |
+| Coverage, top and partition | 90% | 99.882% lines, 99.425% branches; 100% and 100% | release run |
+| DRC, the kit's main and extra rules | no marker | main rules (590) clean at both levels; extra rules (862) clean on the partition, not finished at the top (out of memory) | release run and `runs/extra_drc_rules.rst` |
 
-Both levels pass their whole sign-off: the partition on its layout run 3
-with the present RTL, and the top level on layout run 8. Flat timing across
-both levels passes at both corners in both modes, with the partition budgets
-met in all four placements, and the scan shift, four-state reset and clock
-balance checks pass. The design is not signed off yet. The top level's eight
-scan chains are 1,146 flops long, over the floorplan check's 1,100, since the
-partitions' request and grant registers added 681 flops, and the figures
-come from runs made stage by stage rather than from one `make signoff` on a
-clean checkout. The open item stands in `signoff/pending`. The layout runs
-are in `runs/README.rst`.
+Both levels passed their whole sign-off with the release bars in one run from a
+clean checkout, and the project's own checks (scan shift through all 33 chains,
+four-state reset, flat timing across both levels at both corners in both modes
+with the partition budgets in all four placements, clock arrival at port
+registers) and both floorplan checks passed, so the design is signed off. One
+check outside the sign-off stays open in `signoff/pending`: the kit's extra DRC
+rules ran clean on the partition, but on the top level they ran out of memory on
+this 48 GB machine and did not finish (`runs/extra_drc_rules.rst`). Note also that
+the placed cell count is 74% above the requirement's "about 86,000": the
+synthesized logic, buffers and ties aside, is 93,345 cells (9% over), and the
+clock trees, repair and hold buffers, tie cells and antenna diodes added the
+rest, most of it at the top level, whose long spine wires need repeaters. The
+layout runs are in `runs/README.rst`.
 
 RTL freeze: the RTL was frozen as of commit 58123e6, and the outline with it
-(see the specification, section Sizes and margins). Two changes followed,
-each for a failing check. Commit 7537943 arms the partition's assertions
-only after a reset, because they fired in the netlist runs from a random
-start. Commit 713f298 gives every partition its own request and grant
-registers, because flat timing missed the partitions' input budget.
+(see the specification, section Sizes and margins). Four changes followed, each
+for a failing check or report. Commit 7537943 arms the partition's assertions only
+after a reset, because they fired in the netlist runs from a random start. Commit
+713f298 gives every partition its own request and grant registers, and commit
+53b786b its own fill register, because flat timing missed the partitions' input
+budget. Commit 84c5432 registers the OR of the byte enables beside the dispatch
+logic, for the top level's worst setup path, and adds a ninth top-level scan chain.
 
 ## Building and testing
 
