@@ -228,6 +228,38 @@ pin-tables-fails: $(TOP)/9_final.odb $(WB_VIEWS) scripts/pin_tables.tcl tests/ca
 	grep 'FAIL markab: link_in_valid (crossing bus in) is on the east edge, not the west edge' $(MOVED_PIN)/check.txt
 	test ! -e $(MOVED_PIN)/pins.rst
 
+# CELL CLASSES
+# Each level's placed cells by class, from its final DEF, with the sign-off power by instance
+# where a sign-off run has written it. The recipe names the build's files itself instead of
+# taking them as prerequisites, so that the target never starts a layout stage.
+CELL_CLASSES := $(BUILD)/cell_classes
+CELL_LIBERTY := $(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+cell_power = $(wildcard $(BUILD)/signoff/$(1)/power/instances.tsv)
+
+# $(call cell_classes,level,more options)
+cell_classes = python3 scripts/cell_classes.py --level $(1) --def $(BUILD)/$(1)/final/$(1).def \
+	$(addprefix --lef ,$(LEFS)) --liberty $(CELL_LIBERTY) --netlist $(BUILD)/$(1)/1_synth.v --sram $(SRAM) \
+	$(addprefix --power ,$(call cell_power,$(1))) $(2) --output $(CELL_CLASSES)/$(1).rst
+
+cell-classes: scripts/cell_classes.py
+	@mkdir -p $(CELL_CLASSES)
+	$(call cell_classes,write_buffer)
+	$(call cell_classes,markab,--lef $(WB)/views/write_buffer.lef --partition write_buffer)
+
+# One master that no LEF holds and one that no rule takes. Both must be named, and no table
+# written.
+CELL_CLASSES_CASE := $(CELL_CLASSES)/unknown_master
+cell-classes-fails: scripts/cell_classes.py tests/cases/cell_classes_unknown_master.def \
+		tests/cases/cell_classes_unknown_master.lef
+	rm -rf $(CELL_CLASSES_CASE)
+	mkdir -p $(CELL_CLASSES_CASE)
+	python3 scripts/cell_classes.py --level case --def tests/cases/cell_classes_unknown_master.def \
+		$(addprefix --lef ,$(LEFS)) --lef tests/cases/cell_classes_unknown_master.lef --liberty $(CELL_LIBERTY) \
+		--output $(CELL_CLASSES_CASE)/case.rst 2> $(CELL_CLASSES_CASE)/check.txt; test $$? -eq 1
+	grep 'FAIL case: instance u_spare of master sg13g2_spare_gate has no LEF macro' $(CELL_CLASSES_CASE)/check.txt
+	grep 'FAIL case: instance u_spare_nand of master markab_spare_gate is not in the Liberty' $(CELL_CLASSES_CASE)/check.txt
+	test ! -e $(CELL_CLASSES_CASE)/case.rst
+
 # FLOORPLAN CHECKS
 # The placed design against the floorplan and scan targets. The bad case must fail.
 check-floorplan: $(WB)/5_place.odb
@@ -379,7 +411,8 @@ ci-layout: place-write_buffer check-floorplan check-floorplan-fails equiv-write_
 	cts-write_buffer groute-write_buffer route-write_buffer final-write_buffer gds-write_buffer \
 	cts-markab groute-markab route-markab final-markab gds-markab \
 	picture-markab check-floorplan check-floorplan-markab check-floorplan-fails early-write_buffer \
-	early-markab ci-layout pin-tables pin-tables-fails handoff check-handoff-fails congestion-markab
+	early-markab ci-layout pin-tables pin-tables-fails cell-classes cell-classes-fails handoff \
+	check-handoff-fails congestion-markab
 
 # PROJECT TESTS
 # The README's test command. Each step's log is in build/ci/.
