@@ -378,10 +378,21 @@ Two points need care in the chip's tools:
   A reader that takes only 1, 10 or 100 as the unit must scale the values
   instead.
 * The hand-off SDC counts port delays from a register clock pin of our own
-  (``-reference_pin``), the register nearest the mean clock arrival at the
-  corner it was written for, so the receiving timer must support that
-  option. The project SDC files compute that reference through a helper of
-  the sign-off command and cannot be read without it.
+  (``-reference_pin``), so the receiving timer must support that option. It
+  was written at the slow corner on the slow parasitics, and its reference
+  is the register of that level nearest the mean clock arrival over the
+  level's own registers: ``u_read_queue.g_entry[10].burst[20]`` for
+  ``markab`` and ``u_read_ring.g_slot[30].tag_q[14]`` for ``write_buffer``.
+  The partitions' registers do not count in the top level's mean. Sign-off
+  chooses its reference the same way at each corner on its own extraction,
+  so its register can differ (``u_candidate_steering.g_arrive[1].burst[8]``
+  at the slow corner in the release run). The project's flat
+  timing check instead counts the top level's port delays from the register
+  nearest the mean over both levels, which is a partition register, so it
+  reads port paths up to 0.22 ns worse (see the run record Flat timing of the
+  closing layout, section Paths to the top level's ports). The project SDC
+  files compute their reference through a helper of the sign-off command and
+  cannot be read without it.
 
 What the block does not provide
 -------------------------------

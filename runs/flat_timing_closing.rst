@@ -23,6 +23,49 @@ In shift the budget is 40% of the 40 ns period, 16 ns. Paths to and from the
 top level's own ports are reported but judged by the top level's sign-off,
 which counts their delays from the mean of the top's registers alone.
 
+Paths to the top level's ports
+------------------------------
+
+At func, slow the release run's check printed one top-level port path below
+zero (``checks/flat_timing/func_slow/summary.txt`` in the build folder)::
+
+   setup  worst slack   -0.013 ns,     1 failing endpoints, top ports (reported only)
+
+The path runs from ``u_link_stage_east.out_data[97]`` to ``link_out_data[97]``,
+the east output of the crossing bus. Its launch clock passes the stage's own
+clock gate (``u_link_stage_east.u_out_gate``) and the four inverters of its
+subtree and arrives at 2.413 ns. The data then crosses one ``sg13g2_buf_4``,
+six ``sg13g2_buf_2`` repeaters of 0.32 to 0.49 ns each and the port buffer
+(also ``sg13g2_buf_2``, 0.25 ns), and reaches the port at 5.707 ns. Both
+checks time this arrival to the picosecond. They differ only in the register
+that the 3.75 ns output delay counts from.
+
+====================================  ==========================================  =========  =========  ========
+Check                                 Reference register (clock pin)              Arrival    Credit     Slack
+====================================  ==========================================  =========  =========  ========
+flat timing check, func, slow         ``u_write_buffer_0/u_entry_table.``         2.086 ns   0.057 ns   -0.013
+                                      ``g_entry[14].read_q[3]``, nearest the
+                                      mean over the registers of both levels
+                                      (2.196 ns), early arrival
+top level's sign-off, func, slow      ``u_candidate_steering.g_arrive[1].``       2.360 ns   0          +0.203
+                                      ``burst[8]``, nearest the mean over the
+                                      top level's registers
+====================================  ==========================================  =========  =========  ========
+
+The flat check's reference is a partition register, reached through the
+partition's clock pin delay and its own tree, with the early derate applied,
+and the reconvergence credit covers the part of the tree that it shares with
+the launch. Sign-off's reference is a top-level register, whose arrival is
+0.274 ns later. Less the 0.057 ns credit, that is the 0.216 ns between the two
+slacks. The specification counts a port budget from the mean clock arrival
+at our registers, and the hand-off constraints, like sign-off, take the top
+level's registers for the top level's ports, so the path passes the top's
+budget with +0.203 ns. Seen from the flat check's reference it has no margin
+left, because the launch register is clocked 0.17 ns after the top level's
+mean (2.248 ns) behind its clock gate, and the wire to the east edge needs
+seven repeaters. The repeaters are left as
+they are in this release.
+
 Paths across the boundary
 -------------------------
 
