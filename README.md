@@ -36,7 +36,7 @@ partition layout run 10), unless the source says otherwise.
 | Sign-off, top level | SIGNOFF PASS | PASS, 31 checks, release bars | release run |
 | Setup, slow corner, 7.5 ns, 5% OCV | slack at least 0 | partition +1.206 ns, top +0.203 ns (partition by its views) | release run |
 | Hold, fast corner | slack at least 0 | partition +0.121 ns, top +0.079 ns | release run |
-| Flat timing, both levels, slow and fast, both modes | slack at least 0 | setup +0.340 ns, hold +0.100 ns, between registers | flat timing check, release run |
+| Flat timing, both levels, slow and fast, both modes | slack at least 0 | setup +0.340 ns, hold +0.100 ns, between registers; top ports, reported only: setup -0.013 ns on `link_out_data[97]` counted from a partition register's early arrival, where sign-off counts from the top level's register nearest its mean and reads +0.203 ns (`runs/flat_timing_closing.rst`) | flat timing check, release run |
 | Partition input budget, four placements | 3.75 ns | 3.50 ns | flat timing check, release run |
 | Partition output budget, four placements | 3.75 ns | 3.26 ns | flat timing check, release run |
 | Skew at port registers | at most 0.5 ns | top 0.142 ns, partition 0.087 ns | release run |
@@ -46,7 +46,7 @@ partition layout run 10), unless the source says otherwise.
 | Die aspect | about 2:1, long side east-west | 4,558.56 x 2,279.34 um (2.000) | release run |
 | Channels between partitions | at most 50 um | 50 um | floorplan check |
 | Scan chains | about 1,000 flops | 6 x 976-977 per partition, 9 x 1,063-1,064 at the top | floorplan and scan shift checks |
-| Placed cells, whole design | about 86,000 | 149,905 placed (top 45,549, partition 26,089 each); 93,345 logic cells synthesized, buffers and ties aside | release run |
+| Placed cells, whole design | about 86,000 | 149,905 placed (top 45,549, partition 26,089 each): 91,439 synthesized logic, scan flip-flops and clock gates, 29,874 repair buffers, 8,875 ties, 8,488 clock tree cells, 6,139 hold cells, 2,840 port buffers, 2,250 antenna diodes (`runs/placed_cells_by_class.rst`) | `make cell-classes`, release layout |
 | Mutants caught, top and partition | 26 of 30, 14 of 20 | 30 of 30 and 20 of 20; 27 of 30 and 20 of 20 | release run |
 | Coverage, top and partition | 90% | 99.882% lines, 99.425% branches; 100% and 100% | release run |
 | DRC, the kit's main and extra rules | no marker | main rules (590) clean at both levels; extra rules (862) clean on the partition, not finished at the top (out of memory) | release run and `runs/extra_drc_rules.rst` |
@@ -61,8 +61,10 @@ rules ran clean on the partition, but on the top level they ran out of memory on
 this 48 GB machine and did not finish (`runs/extra_drc_rules.rst`). Note also that
 the placed cell count is 74% above the requirement's "about 86,000": the
 synthesized logic, buffers and ties aside, is 93,345 cells (9% over), and the
-clock trees, repair and hold buffers, tie cells and antenna diodes added the
-rest, most of it at the top level, whose long spine wires need repeaters. The
+layout added 58,466 cells. Repair buffers are the largest part (29,874, half of
+them at the top level, whose spine and crossing bus need setup rebuffering and
+long-wire repeaters), then tie cells, clock tree cells and hold cells
+(`runs/placed_cells_by_class.rst`). The
 layout runs are in `runs/README.rst`.
 
 RTL freeze: the RTL was frozen as of commit 58123e6, and the outline with it
@@ -83,8 +85,8 @@ The test command, which CI runs:
 It runs the code and reference-model tests, the sign-off command's function checks
 (lock, design description, testbench, coverage, mutants) at both levels, the partition's layout flow
 through placement with the floorplan check and its failing case, the equivalence
-proof of the placed partition against the RTL, and the early sign-off of both
-levels. It ends on a line with the count of passed and failed steps.
+proof of the placed partition against the RTL, the early sign-off of both
+levels and the failing case of the cell-class count. It ends on a line with the count of passed and failed steps.
 
 Other targets:
 
@@ -93,6 +95,7 @@ Other targets:
 | `make signoff` | every level from a clean checkout to GDS, the sign-off command at both levels, the project's own checks and both levels' floorplan checks |
 | `make check-floorplan-markab` | the placed top level against its floorplan and scan targets |
 | `make handoff` | after `make signoff`, the views for chip integration in `build/handoff/`: the assembled GDS, both levels' LEF, Liberty at three corners, netlists, SPEF and stand-alone SDC, the flat timing reports and a manifest with checksums |
+| `make cell-classes` | after `make signoff`, each level's placed cells, area and power by class, in `build/cell_classes/` |
 | `make own-checks` | scan shift through every chain, four-state reset simulation, flat timing across both levels, clock arrival at port registers |
 | `make -C model murphi` | the two protocol models (outside CI; needs the Debian package rumur) |
 | `make -C tb all` | the twelve testbench runs in Verilator |
