@@ -325,6 +325,41 @@ drc-extra-rules: drc-extra-rules-write_buffer drc-extra-rules-markab
 
 .PHONY: drc-extra-rules drc-extra-rules-write_buffer drc-extra-rules-markab
 
+# The kit's own DRC script, main and extra rules, in its hierarchical (deep) mode, which reads
+# the partition's layout once for its four placements. It stands in at the top level for the
+# extra rules of the sign-off configuration, which did not finish on this machine. Four parts run
+# at a time with three threads each, so the extra rules start at once beside three of the main
+# rules' tables. Density is left out, because metal fill is the chip's.
+KIT_DRC := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
+KIT_DRC_FOLDER := $(BUILD)/kit_drc
+# $(call kit_drc,gds,top cell,folder)
+kit_drc = rm -rf $(3) && mkdir -p $(3) && \
+	/usr/bin/time -v -o $(3)/time.txt python3 $(KIT_DRC) --path=$(abspath $(1)) --topcell=$(2) \
+	--run_mode=deep --mp=4 --density_thr=3 --no_density --run_dir=$(abspath $(3)) > $(3)/run.log 2>&1
+
+# The failing case runs first, and the top level's run must list every rule that it listed.
+drc-kit-deep-markab: gds-markab drc-kit-deep-fails
+	$(call kit_drc,$(TOP)/final/markab.gds,markab,$(KIT_DRC_FOLDER)/markab); \
+		echo $$? > $(KIT_DRC_FOLDER)/markab/status
+	grep -E 'Elapsed|Maximum resident' $(KIT_DRC_FOLDER)/markab/time.txt
+	python3 scripts/drc_summary.py $(KIT_DRC_FOLDER)/markab --top markab \
+		--status $$(cat $(KIT_DRC_FOLDER)/markab/status) --log $(KIT_DRC_FOLDER)/markab/run.log \
+		--same-rules-as $(KIT_DRC_FOLDER)/spacing_case
+
+# Two Metal1 squares closer than the kit's spacing: the script must find the marker and fail.
+drc-kit-deep-fails: scripts/drc_summary.py tests/cases/drc_metal1_spacing.py
+	rm -rf $(KIT_DRC_FOLDER)/spacing_case
+	mkdir -p $(KIT_DRC_FOLDER)/spacing_case
+	python3 tests/cases/drc_metal1_spacing.py $(KIT_DRC_FOLDER)/spacing_case.gds
+	$(call kit_drc,$(KIT_DRC_FOLDER)/spacing_case.gds,spacing_case,$(KIT_DRC_FOLDER)/spacing_case); \
+		echo $$? > $(KIT_DRC_FOLDER)/spacing_case/status
+	python3 scripts/drc_summary.py $(KIT_DRC_FOLDER)/spacing_case --top spacing_case \
+		--status $$(cat $(KIT_DRC_FOLDER)/spacing_case/status) --log $(KIT_DRC_FOLDER)/spacing_case/run.log \
+		> $(KIT_DRC_FOLDER)/spacing_case.txt; test $$? -eq 1
+	grep '^FAIL spacing_case: rule M1.b, 1 markers' $(KIT_DRC_FOLDER)/spacing_case.txt
+
+.PHONY: drc-kit-deep-markab drc-kit-deep-fails
+
 # HAND-OFF
 # The views for chip integration, gathered after make signoff from the same build folder
 # into $(BUILD)/handoff, which every run writes anew and ends with MANIFEST.tsv.
