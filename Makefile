@@ -313,13 +313,14 @@ signoff: gds-write_buffer abstract-write_buffer gds-markab
 
 # THE KIT'S EXTRA DRC RULES
 # The main and the extra rules on each level's GDS, outside make signoff because the extra
-# rules run on one core for over an hour at the top. Each run has its own output folder, so
-# make -j 2 drc-extra-rules runs both levels side by side.
+# rules run on one core for hours at the top. Each run has its own output folder. The top
+# level's run needs the machine to itself and one job, because its parts run out of memory
+# side by side, and it had not ended after three and a half hours.
 drc-extra-rules-write_buffer: gds-write_buffer
 	signoff run signoff/write_buffer_extra_rules.toml --only drc -D build=$(BUILD) \
 		--out $(BUILD)/signoff/write_buffer_extra_rules
 drc-extra-rules-markab: gds-markab
-	signoff run signoff/markab_extra_rules.toml --only drc -D build=$(BUILD) \
+	signoff run signoff/markab_extra_rules.toml --only drc -j 1 -D build=$(BUILD) \
 		--out $(BUILD)/signoff/markab_extra_rules
 drc-extra-rules: drc-extra-rules-write_buffer drc-extra-rules-markab
 
