@@ -405,10 +405,12 @@ What the block does not provide
   The chip's fill and density check must cover the block.
 * The kit's extra DRC rules at the top level. Sign-off ran the kit's main
   rules on both levels in the closing run. The main and extra rules passed on
-  the partition's GDS with no marker (862 rules), but on the top level's GDS
-  the extra rules ran out of memory on a 48 GB machine and did not finish, so
-  the top level's own cells and wiring are unchecked against them (run record
-  of the extra rules). The SRAMs are black boxes in every deck, and the top
+  the partition's GDS with no marker (862 rules). On the top level's GDS no
+  run of the extra rules has finished: sign-off's ran out of memory beside
+  other runs and was stopped alone after 3 h 31 min, and the kit's own script
+  in its hierarchical mode was stopped after 1 h 33 min (run record of the extra
+  rules). The top level's own cells and wiring are therefore unchecked
+  against them, and the chip's DRC must cover them. The SRAMs are black boxes in every deck, and the top
   level's LVS compares the partitions at their pins, with each partition
   checked in its own sign-off.
 * Test patterns. No ATPG was run, so there is no fault coverage figure and
