@@ -5,8 +5,8 @@ IHP allows no waiver, and the whole sign-off runs only the kit's main DRC
 rules on a die of over 10,000 cells, as a release run does too. We ran the
 main and the extra rules once on each level's release GDS with a second
 sign-off configuration of each level, which includes the same limits and
-design description and sets ``extra_rules`` (``make -j 2 drc-extra-rules``
-runs both). At the partition this passed. At the top level neither the
+design description and sets ``extra_rules`` (``make drc-extra-rules`` runs
+both, one after the other). At the partition this passed. At the top level neither the
 sign-off command, in two runs, nor the kit's own DRC script in its
 hierarchical mode (``make drc-kit-deep-markab``), in one, finished the extra
 rules, so they are still unchecked there. Every run read the GDS of release
@@ -19,7 +19,7 @@ Level          Check                                GDS (SHA-256)     Rules   Ma
 write_buffer   sign-off command, extra rules        1d554ab15dfc001f  862     0        86 min          n/a          PASS (drc, 3 of 3)
 markab         sign-off command, beside other runs  b528b47678cd961c  n/a     n/a      2 h 37 min      45 GB        stopped, out of memory
 markab         sign-off command, alone, ``-j 1``    b528b47678cd961c  n/a     n/a      3 h 31 min      39.2 GB      stopped, not finished
-markab         kit's script, deep mode, alone       b528b47678cd961c  n/a     n/a      1 h 33 min          28.6 GB       stopped, not finished
+markab         kit's script, deep mode, alone       b528b47678cd961c  n/a     n/a      1 h 33 min      28.6 GB      stopped, not finished
 =============  ===================================  ================  ======  =======  ==============  ===========  ==============================
 
 Peak memory is the largest KLayout process, sampled once a minute.
@@ -45,7 +45,7 @@ Part                                            Start        Time         Peak m
 GDS held to the database, checked copy written  13:09        55 min       5.3 GB (the command)
 wells deck (deep, nwell and nbulay tables)      14:04        40 min       4.8 GB, no marker
 extra rules deck (flat, one thread)             14:44        1 h 56 min   39.2 GB, stopped
-main front-end and back-end decks (tiled)       not started
+main rules decks (tiled), front end first       not started
 ==============================================  ===========  ===========  =======================
 
 The extra rules deck writes nothing to its log until it ends, so its
@@ -86,14 +86,14 @@ npnsubstratetie, nwell, psd, pwellblock, schottkydiode, thickgateox), with
 throughout by the Activ and GatPoly filler tables, which the kit runs in
 tiles over the whole die although the layout has no filler shapes. The
 GatPoly one grew to 28.6 GB, with the machine at 43.4 GB. The summary of the
-stopped run fails, as it must::
+stopped run fails, as it must (status 137 is the part that we stopped)::
 
    markab: 37 rules in 11 result databases, 0 markers
    FAIL markab: a part of the run crashed: ... | ERROR   | nbulay generated an exception: ... returned non-zero exit status 137.
 
-A next run should give the extra rules deck the machine alone and start it
-first thing in a session: the filler tables need not run beside it, since
-the release run passed the main rules.
+A next run of either check should start first thing in a session and have
+the machine to itself for the whole six hours. Whether either one ends
+within that time is not known.
 
 The failing case, two Metal1 squares 0.10 um apart
 (``tests/cases/drc_metal1_spacing.py``), gave::
