@@ -326,17 +326,20 @@ drc-extra-rules: drc-extra-rules-write_buffer drc-extra-rules-markab
 
 .PHONY: drc-extra-rules drc-extra-rules-write_buffer drc-extra-rules-markab
 
-# The kit's own DRC script, main and extra rules, in its hierarchical (deep) mode, which reads
+# The kit's own DRC script with its extra rules deck, in its hierarchical (deep) mode, which reads
 # the partition's layout once for its four placements. It stands in at the top level for the
-# extra rules of the sign-off configuration, which did not finish on this machine. Four parts run
-# at a time with three threads each, so the extra rules start at once beside three of the main
-# rules' tables. Density is left out, because metal fill is the chip's.
+# extra rules of the sign-off configuration, which did not finish on this machine. The main
+# rules' front-end and back-end tables, their off-grid and angle tables and density are switched
+# off: the main rules are the sign-off's own, and passed in its release run on the same GDS, and
+# metal fill is the chip's. The script then runs the extra rules deck beside its forbidden-layer
+# and pin tables, two parts at a time with 8 threads each.
 KIT_DRC := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
 KIT_DRC_FOLDER := $(BUILD)/kit_drc
 # $(call kit_drc,gds,top cell,folder)
 kit_drc = rm -rf $(3) && mkdir -p $(3) && \
 	/usr/bin/time -v -o $(3)/time.txt python3 $(KIT_DRC) --path=$(abspath $(1)) --topcell=$(2) \
-	--run_mode=deep --mp=4 --density_thr=3 --no_density --run_dir=$(abspath $(3)) > $(3)/run.log 2>&1
+	--run_mode=deep --mp=2 --density_thr=8 --no_feol --no_beol --no_offgrid --no_angle --no_density \
+	--run_dir=$(abspath $(3)) > $(3)/run.log 2>&1
 
 # The failing case runs first, and the top level's run must list every rule that it listed.
 drc-kit-deep-markab: gds-markab drc-kit-deep-fails
@@ -345,19 +348,19 @@ drc-kit-deep-markab: gds-markab drc-kit-deep-fails
 	grep -E 'Elapsed|Maximum resident' $(KIT_DRC_FOLDER)/markab/time.txt
 	python3 scripts/drc_summary.py $(KIT_DRC_FOLDER)/markab --top markab \
 		--status $$(cat $(KIT_DRC_FOLDER)/markab/status) --log $(KIT_DRC_FOLDER)/markab/run.log \
-		--same-rules-as $(KIT_DRC_FOLDER)/spacing_case
+		--same-rules-as $(KIT_DRC_FOLDER)/area_case
 
-# Two Metal1 squares closer than the kit's spacing: the script must find the marker and fail.
-drc-kit-deep-fails: scripts/drc_summary.py tests/cases/drc_metal1_spacing.py
-	rm -rf $(KIT_DRC_FOLDER)/spacing_case
-	mkdir -p $(KIT_DRC_FOLDER)/spacing_case
-	python3 tests/cases/drc_metal1_spacing.py $(KIT_DRC_FOLDER)/spacing_case.gds
-	$(call kit_drc,$(KIT_DRC_FOLDER)/spacing_case.gds,spacing_case,$(KIT_DRC_FOLDER)/spacing_case); \
-		echo $$? > $(KIT_DRC_FOLDER)/spacing_case/status
-	python3 scripts/drc_summary.py $(KIT_DRC_FOLDER)/spacing_case --top spacing_case \
-		--status $$(cat $(KIT_DRC_FOLDER)/spacing_case/status) --log $(KIT_DRC_FOLDER)/spacing_case/run.log \
-		> $(KIT_DRC_FOLDER)/spacing_case.txt; test $$? -eq 1
-	grep '^FAIL spacing_case: rule M1.b, 1 markers' $(KIT_DRC_FOLDER)/spacing_case.txt
+# A Metal1 square under the extra rules' minimum area: the script must find the marker and fail.
+drc-kit-deep-fails: scripts/drc_summary.py tests/cases/drc_metal1_area.py
+	rm -rf $(KIT_DRC_FOLDER)/area_case
+	mkdir -p $(KIT_DRC_FOLDER)/area_case
+	python3 tests/cases/drc_metal1_area.py $(KIT_DRC_FOLDER)/area_case.gds
+	$(call kit_drc,$(KIT_DRC_FOLDER)/area_case.gds,area_case,$(KIT_DRC_FOLDER)/area_case); \
+		echo $$? > $(KIT_DRC_FOLDER)/area_case/status
+	python3 scripts/drc_summary.py $(KIT_DRC_FOLDER)/area_case --top area_case \
+		--status $$(cat $(KIT_DRC_FOLDER)/area_case/status) --log $(KIT_DRC_FOLDER)/area_case/run.log \
+		> $(KIT_DRC_FOLDER)/area_case.txt; test $$? -eq 1
+	grep '^FAIL area_case: rule M1.d, 1 markers' $(KIT_DRC_FOLDER)/area_case.txt
 
 .PHONY: drc-kit-deep-markab drc-kit-deep-fails
 
