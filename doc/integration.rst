@@ -405,12 +405,14 @@ What the block does not provide
   The chip's fill and density check must cover the block.
 * The kit's extra DRC rules at the top level. Sign-off ran the kit's main
   rules on both levels in the closing run. The main and extra rules passed on
-  the partition's GDS with no marker (862 rules). On the top level's GDS no
-  run of the extra rules has finished: sign-off's ran out of memory beside
-  other runs and was stopped alone after 3 h 31 min, and the kit's own script
-  in its hierarchical mode was stopped after 1 h 33 min (run record of the extra
-  rules). The top level's own cells and wiring are therefore unchecked
-  against them, and the chip's DRC must cover them. The SRAMs are black boxes in every deck, and the top
+  the partition's GDS with no marker (862 rules). On the top level's GDS the
+  sign-off command cannot run the extra rules on a machine of 48 GB: alone,
+  its extra rules deck was stopped by the kernel for lack of memory at
+  43.9 GiB. The kit's own DRC script in its hierarchical mode stands in for
+  it, and is not the sign-off command's check; its first run was stopped
+  after 1 h 10 min with the extra rules still running (run record of the
+  extra rules). The top level's own cells and wiring are therefore unchecked
+  against the extra rules, and the chip's DRC must cover them. The SRAMs are black boxes in every deck, and the top
   level's LVS compares the partitions at their pins, with each partition
   checked in its own sign-off.
 * Test patterns. No ATPG was run, so there is no fault coverage figure and

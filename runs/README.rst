@@ -90,8 +90,9 @@ Records
 - ``markab_congestion.rst``: the congestion figures of runs 6 to 12, the
   top level's congestion picture and the buses through the crowded spine.
 - ``extra_drc_rules.rst``: the kit's main and extra DRC rules on the closing
-  GDS of both levels, the sign-off command's two unfinished runs at the top
-  level and the kit's script in deep mode that stands in for them.
+  GDS of both levels, the sign-off command's three runs at the top level (the
+  last stopped by the kernel for lack of memory), and the kit's script in deep
+  mode that stands in for it.
 - ``flat_timing_closing.rst``: flat timing of the closing layout, with the
   worst paths across the partition boundary and the top level's port paths.
 - ``placed_cells_by_class.rst``: the release layout's placed cells, area and

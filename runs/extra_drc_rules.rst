@@ -2,111 +2,142 @@ The kit's extra DRC rules
 =========================
 
 IHP allows no waiver, and the whole sign-off runs only the kit's main DRC
-rules on a die of over 10,000 cells, as a release run does too. We ran the
-main and the extra rules once on each level's release GDS with a second
-sign-off configuration of each level, which includes the same limits and
-design description and sets ``extra_rules`` (``make drc-extra-rules`` runs
-both, one after the other). At the partition this passed. At the top level neither the
-sign-off command, in two runs, nor the kit's own DRC script in its
-hierarchical mode (``make drc-kit-deep-markab``), in one, finished the extra
-rules, so they are still unchecked there. Every run read the GDS of release
-1.0 (top-level layout run 12 with partition layout run 10), checked by
-SHA-256.
+rules on a die of over 10,000 cells, as a release run does too. The main
+and the extra rules ran on each level's release GDS with a second sign-off
+configuration of each level, which includes the same limits and design
+description and sets ``extra_rules`` (``make drc-extra-rules`` runs both, one
+after the other). At the partition this passed. At the top level the sign-off
+command cannot run them on this machine: in its third run, alone and with one
+job, the kernel stopped its extra rules deck for lack of memory at 43.9 GiB,
+on a machine of 47.2 GiB, and no kind of machine that the project can move to
+has more than 48 GB. ``signoff/pending`` lists this as a ``tool:`` row. The
+kit's own DRC script with its extra rules, in its hierarchical (deep) mode
+(``make drc-kit-deep-markab``), stands in, but its first run was stopped
+after 1 hour 10 minutes with its extra rules deck still running, so the top
+level's own cells and wiring are still unchecked against the extra rules. It
+is not the sign-off command's check. Every run read the GDS of release 1.0 (top-level
+layout run 12 with partition layout run 10), checked by SHA-256.
 
-=============  ===================================  ================  ======  =======  ==============  ===========  ==============================
-Level          Check                                GDS (SHA-256)     Rules   Markers  Time            Peak memory  Verdict
-=============  ===================================  ================  ======  =======  ==============  ===========  ==============================
-write_buffer   sign-off command, extra rules        1d554ab15dfc001f  862     0        86 min          n/a          PASS (drc, 3 of 3)
-markab         sign-off command, beside other runs  b528b47678cd961c  n/a     n/a      2 h 37 min      45 GB        stopped, out of memory
-markab         sign-off command, alone, ``-j 1``    b528b47678cd961c  n/a     n/a      3 h 31 min      39.2 GB      stopped, not finished
-markab         kit's script, deep mode, alone       b528b47678cd961c  n/a     n/a      1 h 33 min      28.6 GB      stopped, not finished
-=============  ===================================  ================  ======  =======  ==============  ===========  ==============================
+=============  ==============================================  ================  ======  =======  ==========  ===========  ===============================================
+Level          Check                                           GDS (SHA-256)     Rules   Markers  Time        Memory, GiB  Verdict
+=============  ==============================================  ================  ======  =======  ==========  ===========  ===============================================
+write_buffer   sign-off command, extra rules                   1d554ab15dfc001f  862     0        86 min      n/a          PASS (drc, 3 of 3)
+markab         sign-off command, run 1, beside other runs      b528b47678cd961c  n/a     n/a      2 h 37 min  45 GB        stopped, out of memory
+markab         sign-off command, run 2, alone, ``-j 1``        b528b47678cd961c  n/a     n/a      3 h 31 min  38.3         stopped, not finished
+markab         sign-off command, run 3, alone, ``-j 1``        b528b47678cd961c  n/a     n/a      4 h 19 min  43.9         extra rules deck stopped by the kernel, out of memory
+markab         kit's script, deep, main and extra rules        b528b47678cd961c  n/a     n/a      1 h 33 min  28.0         stopped, not finished
+markab         kit's script, deep, extra rules (stands in)     b528b47678cd961c  20      0        1 h 10 min  4.7          stopped, not finished
+=============  ==============================================  ================  ======  =======  ==========  ===========  ===============================================
 
-Peak memory is the largest KLayout process, sampled once a minute.
+Memory is the resident size of the largest KLayout process, sampled once a
+minute, in GiB (the kernel's figure where it stopped the process). The first
+run's figure was read in another way and is given as recorded then.
 
 The sign-off command at the top level
 -------------------------------------
 
-The first run went side by side with the partition's run and the release
-build. Its extra rules run in six parts beside the main decks, three at a
-time. The system stopped five of its KLayout processes for lack of memory,
-at 18 to 45 GB each, and no part of the extra rules left a report. The wells
-deck finished with no marker after 46 minutes, and the run was stopped by
-hand after 2 hours 37 minutes.
+The first run (2026-12-21, until 06:30) went side by side with the
+partition's run and the release build. Its extra rules run in six parts
+beside the main decks, three at a time. The system stopped five of its
+KLayout processes for lack of memory, at 18 to 45 GB each, and no part of
+the extra rules left a report. The wells deck finished with no marker after
+46 minutes, and the run was stopped by its process id after 2 hours 37 minutes.
 
-The second run had the machine to itself (15 cores, 47 GB) and the fewest
-jobs. The GDS came from a clean clone of the release commit, rebuilt in 13
-minutes at 8 threads and equal to the release's file. Its parts ran one
-after another:
+The second run (2026-12-21, 13:09) and the third (2026-12-21, 18:35) each had the machine to itself (15 cores, 47.2
+GiB), with the fewest jobs::
 
-==============================================  ===========  ===========  =======================
-Part                                            Start        Time         Peak memory
-==============================================  ===========  ===========  =======================
-GDS held to the database, checked copy written  13:09        55 min       5.3 GB (the command)
-wells deck (deep, nwell and nbulay tables)      14:04        40 min       4.8 GB, no marker
-extra rules deck (flat, one thread)             14:44        1 h 56 min   39.2 GB, stopped
-main rules decks (tiled), front end first       not started
-==============================================  ===========  ===========  =======================
+   signoff run signoff/markab_extra_rules.toml --only drc -j 1 -D build=build --out build/signoff/markab_extra_rules_s6
+
+The GDS came from a clean clone of the release commit, rebuilt in 13 minutes
+at 8 threads and equal to the release's file. The parts run one after
+another:
+
+==============================================  ================================  ==========================================
+Part                                            Run 2: start, time, memory        Run 3: start, time, memory
+==============================================  ================================  ==========================================
+GDS held to the database, checked copy written  13:09, 55 min, 5.2 (the command)  18:35, 50 min, 4.5 (the command)
+wells deck (deep, nwell and nbulay tables)      14:04, 39 min, 4.7, no marker     19:25, 39 min, 4.7, no marker
+extra rules deck (flat, one thread)             14:44, 1 h 56 min, 38.3, stopped  20:04, 2 h 48 min, 43.9, out of memory
+main rules decks (tiled), front end first       not started                       22:53, 1 min, 0.6, stopped
+==============================================  ================================  ==========================================
 
 The extra rules deck writes nothing to its log until it ends, so its
-progress is not known. Its memory rose fast at first (19 GB after ten
-minutes), then by about 0.13 GB a minute: 25.0 GB at 15:03, 31.7 GB at 15:51
-and 39.2 GB at 16:30, with the whole machine at 42.7 GB. We stopped the run
-by its process id at 16:40, 3 hours 31 minutes after its start and 3 hours
-44 minutes into the session, two hours before the sixth hour that was its
-limit, so that the kit's script below could run alone in the same session.
-At its rate the deck would have reached the machine's memory in about an
-hour, and the main decks, which took 2 hours 35 minutes of the release run
-with 13 jobs, were still to come at one job. So this run did not show
-whether the command can end on this design on this machine: it was stopped
-by us, not for lack of memory. A session ends at eight hours and any stop
-ends the run, so a run that is to end needs the whole six hours alone.
+progress is not known. In both runs its memory rose fast at first (18.7 and
+15.8 GiB ten minutes after it started), then by about 0.14 GiB a minute. The
+second run was stopped by its process id after 3 hours 31 minutes, at 38.3 GiB, to leave
+the session's time to the kit's script. The third run was started first in
+its session and left alone: the deck grew to 25.8 GiB at 20:36, 34.1 GiB at
+21:36 and 43.8 GiB at 22:51, with the whole machine at 48,289 of 48,330 MiB,
+and the kernel stopped it at about 22:52, after 2 hours 48 minutes::
+
+   Out of memory: Killed process 4083 (klayout.bin) total-vm:48830680kB, anon-rss:46022116kB, ...
+
+The command then started the main rules' front-end deck. Its extra rules
+part had ended without a report, and the main rules had passed on this GDS
+in the release run, so the command was stopped by its process id at 22:54,
+4 hours 19 minutes after its start (status 143), and started the kit's
+script.
 
 The kit's script in deep mode
 -----------------------------
 
-The kit's ``run_drc.py`` runs the same main and extra rule decks as the
-command, but in KLayout's hierarchical (deep) mode, so the partition's
-layout is taken once for its four placements and each standard cell once.
-``make drc-kit-deep-markab`` runs it on the release GDS with four parts at a
-time and three threads each, the extra rules deck first, without the density
+The kit's ``run_drc.py`` runs the same extra rules deck as the command
+(``sg13g2_maximal.drc``), but in KLayout's hierarchical (deep) mode, so the
+partition's layout is taken once for its four placements and each standard
+cell once. ``make drc-kit-deep-markab`` runs it on the top level's GDS with
+the main rules' front-end, back-end, off-grid and angle tables and density
+switched off. The script then runs the extra rules deck beside its
+forbidden-layer and pin tables, two parts at a time with 8 threads each: 292
 rules. Its summary (``scripts/drc_summary.py``) counts the rules and markers
-in the result database, and fails on any marker, on a part that the kit's
+in the result databases, and fails on any marker, on a part that the kit's
 script logged as crashed, on a nonzero status with no marker, and on any
 rule that the failing case listed and the top level's run did not.
 
-The run started at 16:41, alone on the machine, and was stopped by its
-process id at 18:15, after 1 hour 33 minutes, so that the session's work
-could land before its sixth hour. Its extra rules deck had run the whole
-time at one core and at most 3.8 GB, and writes nothing to its log until it
-ends, so its progress is not known and it left no result. Of the main
-rules' 37 tables, 11 had finished (activ, cont, contbar, gatpoly, latchup,
-npnsubstratetie, nwell, psd, pwellblock, schottkydiode, thickgateox), with
-37 rules and no marker. Two of the three other places were held
-throughout by the Activ and GatPoly filler tables, which the kit runs in
-tiles over the whole die although the layout has no filler shapes. The
-GatPoly one grew to 28.6 GB, with the machine at 43.4 GB. The summary of the
-stopped run fails, as it must (status 137 is the part that we stopped)::
+Its first run started at 22:54 on 2026-12-21, alone on the machine, as soon
+as the command's third run was stopped, and was stopped by its process id at
+00:04, after 1
+hour 10 minutes (``/usr/bin/time``: 1:10:05, largest process 4,883,072 kB),
+so that the session's work could land before its sixth hour. The
+forbidden-layer and pin tables finished in 3 min 23 s and 3 min 43 s, with
+20 rules and no marker. The extra rules deck ran the whole time on about one
+core, although 8 threads were set, at up to 4.7 GiB; it writes nothing to
+its log until it ends, so its progress is not known, and it left no result.
+The summary of the stopped run fails, as it must::
 
-   markab: 37 rules in 11 result databases, 0 markers
-   FAIL markab: a part of the run crashed: ... | ERROR   | nbulay generated an exception: ... returned non-zero exit status 137.
+   markab: 20 rules in 2 result databases, 0 markers
+   FAIL markab: a part of the run crashed: ... | ERROR   | sg13g2_maximal generated an exception: ...
 
-A next run of either check should start first thing in a session and have
-the machine to itself for the whole six hours. Whether either one ends
-within that time is not known.
+Memory does not bound this check, time does: a next run should start first
+in a session and have the machine to itself for the whole six hours. Whether
+it ends within that time is not known.
 
-The failing case, two Metal1 squares 0.10 um apart
-(``tests/cases/drc_metal1_spacing.py``), gave::
+An earlier form of the target (2026-12-21, 16:41 to 18:15) ran the main
+rules' 37 tables beside the extra rules deck, four parts at a time with
+three threads each. It was stopped after 1 hour 33 minutes, so that the
+session's work could land. Its extra rules deck had run the whole time at
+one core and at most 3.8 GiB and left no result; 11 of the 37 tables had
+finished (activ, cont, contbar, gatpoly, latchup, npnsubstratetie, nwell,
+psd, pwellblock, schottkydiode, thickgateox), with 37 rules and no marker.
+Two of its four places were held throughout by the Activ and GatPoly filler
+tables, which the kit runs in tiles over the whole die although the layout
+has no filler shapes, the GatPoly one at up to 28.0 GiB. The main rules are
+the sign-off command's own and passed in the release run on the same GDS,
+which is why the target now leaves them out.
 
-   spacing_case: 862 rules in 1 result databases, 1 markers
-   FAIL spacing_case: rule M1.b, 1 markers (5.16. M1.b: Min. Metal1 space or notch: 0.18μm.)
+The failing case, one Metal1 square of 0.2 um by 0.2 um, 0.04 um2 against
+the extra rules' minimum area of 0.09 um2 (``tests/cases/drc_metal1_area.py``),
+gave::
 
-and CI runs it (``make drc-kit-deep-fails``). The summary's other checks
-were seen to fail once by hand, on a copy of that database with three rules
-taken out and on a log line of a crashed part::
+   area_case: 292 rules in 1 result databases, 1 markers
+   FAIL area_case: rule M1.d, 1 markers (Min. Metal1 area (µm²) = 0.09)
 
-   FAIL lesser: 3 rules of build/kit_drc/spacing_case were not run, for example Sdiod.b, Sdiod.c, Sdiod.d
-   FAIL lesser: a part of the run crashed: ERROR sg13g2_maximal generated an exception: ...
+and CI runs it (``make drc-kit-deep-fails``, 10 seconds). The summary's other
+checks were seen to fail once, on a copy of that database with three
+rules and the marker taken out, and on a log line of a crashed part::
+
+   lesser: 289 rules in 1 result databases, 0 markers
+   FAIL lesser: 3 rules of build/kit_drc/area_case were not run, for example forbidden.baspoly, forbidden.biwind, forbidden.pemwind
+   FAIL area_case: a part of the run crashed: x | ERROR   | sg13g2_maximal generated an exception: ...
 
 What the stand-in leaves out
 ----------------------------
@@ -116,10 +147,10 @@ Against the command's run, the stand-in
 * does not hold the GDS to the database, which the command does first. The
   release run's DRC item made that comparison on the same GDS and passed.
 * reads the GDS as streamed, where the command checks a copy of its own.
-* runs the main rules in deep mode, where the command runs them flat in
-  tiles, and the extra rules in deep mode, where the command runs them flat.
-  Both modes run the same rule decks. The release run passed the main rules
-  in the command's way, so only the extra rules rest on the stand-in alone.
+* runs the extra rules in deep mode, where the command runs them flat. Both
+  modes run the same deck.
+* does not run the main rules. The release run of the sign-off command
+  passed them (590 rules, flat, in tiles) on the same GDS.
 * is not the sign-off command, and its result is not a sign-off verdict.
 
 Not checked
