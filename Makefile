@@ -362,7 +362,21 @@ drc-kit-deep-fails: scripts/drc_summary.py tests/cases/drc_metal1_area.py
 		> $(KIT_DRC_FOLDER)/area_case.txt; test $$? -eq 1
 	grep '^FAIL area_case: rule M1.d, 1 markers' $(KIT_DRC_FOLDER)/area_case.txt
 
-.PHONY: drc-kit-deep-markab drc-kit-deep-fails
+# The kit's SRAM alone, as the kit delivers it, and placed twice in a wrapper cell (mirrored and
+# as drawn), with the same script and switches, to tell which markers of the top level's run the
+# macro brings with it. The summaries list their markers; a marker does not stop the target.
+drc-kit-deep-sram: $(SRAM_GDS) scripts/drc_summary.py tests/cases/drc_sram_wrapper.py
+	$(call kit_drc,$(SRAM_GDS),$(SRAM),$(KIT_DRC_FOLDER)/sram); \
+		echo $$? > $(KIT_DRC_FOLDER)/sram/status
+	-python3 scripts/drc_summary.py $(KIT_DRC_FOLDER)/sram --top $(SRAM) \
+		--status $$(cat $(KIT_DRC_FOLDER)/sram/status) --log $(KIT_DRC_FOLDER)/sram/run.log
+	python3 tests/cases/drc_sram_wrapper.py $(SRAM_GDS) $(KIT_DRC_FOLDER)/sram_wrapper.gds
+	$(call kit_drc,$(KIT_DRC_FOLDER)/sram_wrapper.gds,wrap_case,$(KIT_DRC_FOLDER)/sram_wrapper); \
+		echo $$? > $(KIT_DRC_FOLDER)/sram_wrapper/status
+	-python3 scripts/drc_summary.py $(KIT_DRC_FOLDER)/sram_wrapper --top wrap_case \
+		--status $$(cat $(KIT_DRC_FOLDER)/sram_wrapper/status) --log $(KIT_DRC_FOLDER)/sram_wrapper/run.log
+
+.PHONY: drc-kit-deep-markab drc-kit-deep-fails drc-kit-deep-sram
 
 # HAND-OFF
 # The views for chip integration, gathered after make signoff from the same build folder
