@@ -409,10 +409,14 @@ What the block does not provide
   sign-off command cannot run the extra rules on a machine of 48 GB: alone,
   its extra rules deck was stopped by the kernel for lack of memory at
   43.9 GiB. The kit's own DRC script in its hierarchical mode stands in for
-  it, and is not the sign-off command's check; its first run was stopped
-  after 1 h 10 min with the extra rules still running (run record of the
-  extra rules). The top level's own cells and wiring are therefore unchecked
-  against the extra rules, and the chip's DRC must cover them. The SRAMs are black boxes in every deck, and the top
+  it, and is not the sign-off command's check. Its second run finished: 292
+  rules, 21,763 markers, all inside the 20 SRAM placements (pSD.d, pSD.d1
+  and M2.c1) and none on the block's own cells and wiring (run record of the
+  extra rules). The kit's SRAM alone has no marker, so the pSD markers come
+  from the SRAM's placement in this layout; their cause is not yet found and
+  they are not fixed, and the chip's DRC must cover the SRAMs with their
+  surroundings. The sign-off command's decks take the SRAMs as black boxes,
+  and the top
   level's LVS compares the partitions at their pins, with each partition
   checked in its own sign-off.
 * Test patterns. No ATPG was run, so there is no fault coverage figure and

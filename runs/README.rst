@@ -92,7 +92,7 @@ Records
 - ``extra_drc_rules.rst``: the kit's main and extra DRC rules on the closing
   GDS of both levels, the sign-off command's three runs at the top level (the
   last stopped by the kernel for lack of memory), and the kit's script in deep
-  mode that stands in for it.
+  mode that stands in for it, with its finished run's markers inside the SRAMs.
 - ``flat_timing_closing.rst``: flat timing of the closing layout, with the
   worst paths across the partition boundary and the top level's port paths.
 - ``placed_cells_by_class.rst``: the release layout's placed cells, area and

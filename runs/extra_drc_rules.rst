@@ -12,11 +12,15 @@ job, the kernel stopped its extra rules deck for lack of memory at 43.9 GiB,
 on a machine of 47.2 GiB, and no kind of machine that the project can move to
 has more than 48 GB. ``signoff/pending`` lists this as a ``tool:`` row. The
 kit's own DRC script with its extra rules, in its hierarchical (deep) mode
-(``make drc-kit-deep-markab``), stands in, but its first run was stopped
-after 1 hour 10 minutes with its extra rules deck still running, so the top
-level's own cells and wiring are still unchecked against the extra rules. It
-is not the sign-off command's check. Every run read the GDS of release 1.0 (top-level
-layout run 12 with partition layout run 10), checked by SHA-256.
+(``make drc-kit-deep-markab``), stands in; it is not the sign-off command's
+check. Its second run, alone on the machine, finished after 4 hours 26
+minutes: 292 rules and 21,763 markers, every one of them inside the 20 SRAM
+placements, 1,088 in each, and none on the top level's or the partition's own
+cells and wiring. The kit's SRAM checked alone by the same script has no
+marker, so 21,760 of the markers come from the SRAM's placement in this
+layout, for a cause not yet found. They are listed below and are not fixed.
+Every run read the GDS of release 1.0 (top-level layout run 12 with
+partition layout run 10), checked by SHA-256.
 
 =============  ==============================================  ================  ======  =======  ==========  ===========  ===============================================
 Level          Check                                           GDS (SHA-256)     Rules   Markers  Time        Memory, GiB  Verdict
@@ -27,6 +31,9 @@ markab         sign-off command, run 2, alone, ``-j 1``        b528b47678cd961c 
 markab         sign-off command, run 3, alone, ``-j 1``        b528b47678cd961c  n/a     n/a      4 h 19 min  43.9         extra rules deck stopped by the kernel, out of memory
 markab         kit's script, deep, main and extra rules        b528b47678cd961c  n/a     n/a      1 h 33 min  28.0         stopped, not finished
 markab         kit's script, deep, extra rules (stands in)     b528b47678cd961c  20      0        1 h 10 min  4.7          stopped, not finished
+markab         kit's script, deep, extra rules, run 2, alone   b528b47678cd961c  292     21,763   4 h 26 min  7.1          FAIL, all markers inside the SRAMs
+SRAM alone     kit's script, deep, extra rules                 kit's GDS         292     0        6 min       0.6          no marker
+SRAM wrapped   kit's script, deep, two placements (m0, r0)     kit's GDS         292     4        8 min       n/a          M2.c1 only
 =============  ==============================================  ================  ======  =======  ==========  ===========  ===============================================
 
 Memory is the resident size of the largest KLayout process, sampled once a
@@ -107,9 +114,52 @@ The summary of the stopped run fails, as it must::
    markab: 20 rules in 2 result databases, 0 markers
    FAIL markab: a part of the run crashed: ... | ERROR   | sg13g2_maximal generated an exception: ...
 
-Memory does not bound this check, time does: a next run should start first
-in a session and have the machine to itself for the whole six hours. Whether
-it ends within that time is not known.
+Memory does not bound this check, time does, so its second run started
+first in its session (2026-12-22, 00:23), alone on the machine, and was left
+to end. It ended at 04:49 with status 1 (``/usr/bin/time``: 4:25:52, 132%
+of one core, largest process 7,450,152 kB, 7.1 GiB; the whole machine at
+most 6.6 GiB in use by the minute samples). The forbidden-layer and pin
+tables took 2 min 22 s each, and the extra rules deck the rest, on about
+one core throughout. Its summary::
+
+   markab: 292 rules in 1 result databases, 21763 markers
+   FAIL markab: rule M2.c1, 3 markers (Min. Metal2 endcap enclosure of Via1 ...) = 0.05)
+   FAIL markab: rule pSD.d, 5120 markers (Min. pSD space to unrelated N+Activ in PWell = 0.18)
+   FAIL markab: rule pSD.d1, 16640 markers (Min. pSD space to N+Activ in NWell = 0.03)
+
+The markers were placed against the 20 placements of the kit's SRAM
+(``RM_IHPSG13_2P_256x32_c2_bm_bist``) in the same GDS, by a script outside
+the project that read the result database with KLayout's Python module:
+
+=========  =======  ==========================================================================
+Rule       Markers  Where
+=========  =======  ==========================================================================
+pSD.d      5,120    inside the SRAMs, 256 in each of the 20, on one row across the macro's
+                    width (y = 30.23 um in the macro's own coordinates), reported in the top cell
+pSD.d1     16,640   inside the SRAMs, 832 in each of the 20, on three rows (y = 36.23, 36.84
+                    and 45.58 um in the macro's coordinates), reported in the top cell
+M2.c1      3        in the SRAM's row decoder cell (``RM_IHPSG13_2P_ROWDEC6``, two of its
+                    placement variants), reported once in that cell
+=========  =======  ==========================================================================
+
+No marker lies outside an SRAM, so the top level's own cells and wiring, and
+the partition's, have no marker against the 292 rules. The markers are the
+same in every placement, at the top level and in the partitions alike.
+
+``make drc-kit-deep-sram`` runs the same script on the kit's SRAM GDS alone
+(run: no marker, 5 min 58 s, 0.6 GiB) and on a wrapper cell that places it
+twice, mirrored about the x axis and as drawn, as the layout places it
+(``tests/cases/drc_sram_wrapper.py``; 4 markers, all M2.c1, 7 min 35 s; this
+part ran with the same commands before it went into the target). The
+M2.c1 markers therefore come with the macro wherever it is placed in a cell
+above it, and are the kit's. The pSD.d and pSD.d1 markers do not: neither the
+macro alone nor its placement and orientation make them, so they come from
+the layout around or over the SRAM in this GDS, or from the SRAM's cell as
+the GDS merge wrote it. Their cause was not found in this run's session: the
+next steps are to compare the SRAM's cells in the top level's GDS with the
+kit's, layer by layer, and to read the layers at the marker rows. A fix, if
+one is in the flow scripts, needs the top level rebuilt and this check run
+again on the new GDS. Until then the markers stand as listed.
 
 An earlier form of the target (2026-12-21, 16:41 to 18:15) ran the main
 rules' 37 tables beside the extra rules deck, four parts at a time with
@@ -158,4 +208,6 @@ Not checked
 
 * Density. The kit's density rules apply after metal fill, which the block
   leaves to the chip.
-* Inside the SRAMs, which every deck takes as the kit's black boxes.
+* Inside the SRAMs, the sign-off command's decks take the kit's macros as
+  black boxes. The kit's script reads their layout, which is where its
+  markers are.

@@ -49,7 +49,7 @@ partition layout run 10), unless the source says otherwise.
 | Placed cells, whole design | about 86,000 | 149,905 placed (top 45,549, partition 26,089 each): 91,439 synthesized logic, scan flip-flops and clock gates, 29,874 repair buffers, 8,875 ties, 8,488 clock tree cells, 6,139 hold cells, 2,840 port buffers, 2,250 antenna diodes (`runs/placed_cells_by_class.rst`) | `make cell-classes`, release layout |
 | Mutants caught, top and partition | 26 of 30, 14 of 20 | 30 of 30 and 20 of 20; 27 of 30 and 20 of 20 | release run |
 | Coverage, top and partition | 90% | 99.882% lines, 99.425% branches; 100% and 100% | release run |
-| DRC, the kit's main and extra rules | no marker | main rules (590) clean at both levels; extra rules (862) clean on the partition; at the top unchecked: sign-off's run cannot serve the design here (alone with one job, its extra rules deck was stopped by the kernel for lack of memory at 43.9 GiB on a 47.2 GiB machine; a `tool:` row), and the kit's script in deep mode, which stands in and is not sign-off's check, was stopped unfinished after 1 h 10 min | release run, `make drc-extra-rules`, `make drc-kit-deep-markab` (`runs/extra_drc_rules.rst`) |
+| DRC, the kit's main and extra rules | no marker | main rules (590) clean at both levels; extra rules (862) clean on the partition; at the top not by sign-off: its run cannot serve the design here (alone with one job, its extra rules deck was stopped by the kernel for lack of memory at 43.9 GiB on a 47.2 GiB machine; a `tool:` row); the kit's script in deep mode stands in and is not sign-off's check: 292 rules, 21,763 markers, all inside the 20 SRAM placements (pSD.d, pSD.d1, M2.c1), none on the design's own cells and wiring; the SRAM alone has none, cause open | release run, `make drc-extra-rules`, `make drc-kit-deep-markab`, `make drc-kit-deep-sram` (`runs/extra_drc_rules.rst`) |
 
 Both levels passed their whole sign-off with the release bars in one run from a
 clean checkout, and the project's own checks (scan shift through all 33 chains,
@@ -63,9 +63,13 @@ its extra rules deck grew for 2 h 48 min until the kernel stopped it for lack
 of memory at 43.9 GiB (the machine has 47.2 GiB, and the project can move to
 none with more than 48 GB). The kit's own DRC script in its hierarchical mode
 stands in for it (`make drc-kit-deep-markab`); it is not the sign-off
-command's check, and its first run was stopped after 1 h 10 min with its
-extra rules deck still running, so the top level's own cells and wiring are
-still unchecked against the extra rules (`runs/extra_drc_rules.rst`).
+command's check. Its second run, alone, finished after 4 h 26 min with 292
+rules and 21,763 markers, every one inside the 20 SRAM placements (1,088 in
+each: pSD.d and pSD.d1 on four rows of the macro, and 3 M2.c1 in its row
+decoder) and none on the design's own cells and wiring. The kit's SRAM alone
+has no marker, and placed in a wrapper only the M2.c1 ones, so the pSD
+markers come from the SRAM's placement in this layout; their cause is not
+yet found, and they are not fixed (`runs/extra_drc_rules.rst`).
 Note also that
 the placed cell count is 74% above the requirement's "about 86,000": the
 synthesized logic, buffers and ties aside, is 93,345 cells (9% over), and the
@@ -106,6 +110,7 @@ Other targets:
 | `make cell-classes` | after `make signoff`, each level's placed cells, area and power by class, in `build/cell_classes/` |
 | `make drc-extra-rules` | the sign-off command's DRC item with the kit's extra rules at both levels; the top level's runs with one job and needs the machine to itself |
 | `make drc-kit-deep-markab` | the kit's own DRC script on the top level's GDS in its hierarchical mode, with its extra rules deck beside the forbidden-layer and pin tables (the main rules are sign-off's), and its failing case first; needs the machine to itself |
+| `make drc-kit-deep-sram` | the same script on the kit's SRAM alone and placed twice in a wrapper cell, to tell the macro's own markers from those of the layout around it |
 | `make own-checks` | scan shift through every chain, four-state reset simulation, flat timing across both levels, clock arrival at port registers |
 | `make -C model murphi` | the two protocol models (outside CI; needs the Debian package rumur) |
 | `make -C tb all` | the twelve testbench runs in Verilator |
