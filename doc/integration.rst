@@ -413,9 +413,11 @@ What the block does not provide
   rules, 21,763 markers, all inside the 20 SRAM placements (pSD.d, pSD.d1
   and M2.c1) and none on the block's own cells and wiring (run record of the
   extra rules). The kit's SRAM alone has no marker, so the pSD markers come
-  from the SRAM's placement in this layout; their cause is not yet found and
-  they are not fixed, and the chip's DRC must cover the SRAMs with their
-  surroundings. The sign-off command's decks take the SRAMs as black boxes,
+  from the SRAM's placement in this layout. The top level's GDS of release
+  1.0 holds every shape of the SRAM's cells twice (its merge reads the
+  SRAM's layout directly and again inside the partition's GDS), the likely
+  cause; this is not yet fixed, and a chip that merges this GDS gets the
+  doubled cells. The sign-off command's decks take the SRAMs as black boxes,
   and the top
   level's LVS compares the partitions at their pins, with each partition
   checked in its own sign-off.

@@ -18,7 +18,9 @@ minutes: 292 rules and 21,763 markers, every one of them inside the 20 SRAM
 placements, 1,088 in each, and none on the top level's or the partition's own
 cells and wiring. The kit's SRAM checked alone by the same script has no
 marker, so 21,760 of the markers come from the SRAM's placement in this
-layout, for a cause not yet found. They are listed below and are not fixed.
+layout. The top level's GDS holds every shape of the SRAM's cells twice, as
+its merge reads the SRAM's layout twice; that is the likely cause. The
+markers are listed below and are not fixed.
 Every run read the GDS of release 1.0 (top-level layout run 12 with
 partition layout run 10), checked by SHA-256.
 
@@ -155,11 +157,22 @@ M2.c1 markers therefore come with the macro wherever it is placed in a cell
 above it, and are the kit's. The pSD.d and pSD.d1 markers do not: neither the
 macro alone nor its placement and orientation make them, so they come from
 the layout around or over the SRAM in this GDS, or from the SRAM's cell as
-the GDS merge wrote it. Their cause was not found in this run's session: the
-next steps are to compare the SRAM's cells in the top level's GDS with the
-kit's, layer by layer, and to read the layers at the marker rows. A fix, if
-one is in the flow scripts, needs the top level rebuilt and this check run
-again on the new GDS. Until then the markers stand as listed.
+the GDS merge wrote it.
+
+A second script outside the project then counted the shapes on each layer of
+each cell under the SRAM in the top level's GDS and in the kit's SRAM GDS: of
+944 such counts, 819 differ, in 165 of the SRAM's cells, and every one read
+is twice the kit's. The top level's GDS holds the SRAM's shapes twice. The
+top level's merge reads the kit's SRAM GDS and also the partition's GDS,
+which holds the same SRAM cells already, and the shapes of both land in one
+cell of each name; the partition's own GDS reads the SRAM once. Doubled
+shapes are the likely cause of the pSD markers, but that is not shown until
+the check runs on a GDS without them. The fix is in the flow scripts: the top
+level's merge must read each cell's layout once, and the GDS check must
+compare the SRAM's cells with the kit's so that it fails on a doubled cell.
+The top level's GDS then changes, so the sign-off runs again, and this check
+runs again on the new GDS, alone. None of this was done in this run's
+session, and the markers stand as listed.
 
 An earlier form of the target (2026-12-21, 16:41 to 18:15) ran the main
 rules' 37 tables beside the extra rules deck, four parts at a time with

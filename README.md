@@ -49,7 +49,7 @@ partition layout run 10), unless the source says otherwise.
 | Placed cells, whole design | about 86,000 | 149,905 placed (top 45,549, partition 26,089 each): 91,439 synthesized logic, scan flip-flops and clock gates, 29,874 repair buffers, 8,875 ties, 8,488 clock tree cells, 6,139 hold cells, 2,840 port buffers, 2,250 antenna diodes (`runs/placed_cells_by_class.rst`) | `make cell-classes`, release layout |
 | Mutants caught, top and partition | 26 of 30, 14 of 20 | 30 of 30 and 20 of 20; 27 of 30 and 20 of 20 | release run |
 | Coverage, top and partition | 90% | 99.882% lines, 99.425% branches; 100% and 100% | release run |
-| DRC, the kit's main and extra rules | no marker | main rules (590) clean at both levels; extra rules (862) clean on the partition; at the top not by sign-off: its run cannot serve the design here (alone with one job, its extra rules deck was stopped by the kernel for lack of memory at 43.9 GiB on a 47.2 GiB machine; a `tool:` row); the kit's script in deep mode stands in and is not sign-off's check: 292 rules, 21,763 markers, all inside the 20 SRAM placements (pSD.d, pSD.d1, M2.c1), none on the design's own cells and wiring; the SRAM alone has none, cause open | release run, `make drc-extra-rules`, `make drc-kit-deep-markab`, `make drc-kit-deep-sram` (`runs/extra_drc_rules.rst`) |
+| DRC, the kit's main and extra rules | no marker | main rules (590) clean at both levels; extra rules (862) clean on the partition; at the top not by sign-off: its run cannot serve the design here (alone with one job, its extra rules deck was stopped by the kernel for lack of memory at 43.9 GiB on a 47.2 GiB machine; a `tool:` row); the kit's script in deep mode stands in and is not sign-off's check: 292 rules, 21,763 markers, all inside the 20 SRAM placements (pSD.d, pSD.d1, M2.c1), none on the design's own cells and wiring; the SRAM alone has none; the top GDS holds the SRAM's shapes twice (likely cause, not fixed) | release run, `make drc-extra-rules`, `make drc-kit-deep-markab`, `make drc-kit-deep-sram` (`runs/extra_drc_rules.rst`) |
 
 Both levels passed their whole sign-off with the release bars in one run from a
 clean checkout, and the project's own checks (scan shift through all 33 chains,
@@ -68,8 +68,10 @@ rules and 21,763 markers, every one inside the 20 SRAM placements (1,088 in
 each: pSD.d and pSD.d1 on four rows of the macro, and 3 M2.c1 in its row
 decoder) and none on the design's own cells and wiring. The kit's SRAM alone
 has no marker, and placed in a wrapper only the M2.c1 ones, so the pSD
-markers come from the SRAM's placement in this layout; their cause is not
-yet found, and they are not fixed (`runs/extra_drc_rules.rst`).
+markers come from the SRAM's placement in this layout. The top level's GDS
+holds every shape of the SRAM's cells twice, because its merge reads the
+SRAM's layout directly and again inside the partition's GDS: that is the
+likely cause, and it is not yet fixed (`runs/extra_drc_rules.rst`).
 Note also that
 the placed cell count is 74% above the requirement's "about 86,000": the
 synthesized logic, buffers and ties aside, is 93,345 cells (9% over), and the
