@@ -147,9 +147,15 @@ $(eval $(call layout_stage,markab,7_groute,groute.tcl,6_cts.odb,flow/markab/func
 $(eval $(call layout_stage,markab,8_route,route.tcl,7_groute.odb,flow/markab/func.sdc $(WB_VIEWS),$(TOP_VARIABLES)))
 $(eval $(call layout_stage,markab,9_final,final.tcl,8_route.odb,flow/markab/func.sdc $(WB_VIEWS),$(TOP_VARIABLES)))
 
-# GDS of the top level with the partitions', cells' and SRAMs' layouts.
-$(TOP)/final/markab.gds: $(TOP)/9_final.odb $(WB)/final/write_buffer.gds $(WB_VIEWS) tools/stream_gds.tcl
-	$(call stream_gds,$(TOP)/9_final.odb,$@,$(CELL_GDS) $(SRAM_GDS) $(WB)/final/write_buffer.gds,\
+# GDS of the top level with the partitions', cells' and SRAMs' layouts. The merge adds up the
+# shapes of every file that holds a cell, and the partition's GDS holds the kit's cells and the
+# SRAM too, so the merge reads it with those cells left empty: each cell's layout comes once.
+$(TOP)/final/write_buffer_block.gds: $(WB)/final/write_buffer.gds scripts/gds_block.py scripts/check_gds.py
+	mkdir -p $(dir $@)
+	python3 scripts/gds_block.py --library $(CELL_GDS) --library $(SRAM_GDS) --top write_buffer $< $@
+
+$(TOP)/final/markab.gds: $(TOP)/9_final.odb $(TOP)/final/write_buffer_block.gds $(WB_VIEWS) tools/stream_gds.tcl
+	$(call stream_gds,$(TOP)/9_final.odb,$@,$(CELL_GDS) $(SRAM_GDS) $(TOP)/final/write_buffer_block.gds,\
 		$(SRAM_VIEWS)/lef/$(SRAM).lef $(WB)/views/write_buffer.lef,$(TOP)/logs/gds.log)
 
 synth-markab: $(TOP)/1_synth.v
@@ -413,8 +419,9 @@ handoff_sdc = $(call layout,flow/handoff/sdc.tcl,$(BUILD)/$(1),$(BUILD)/$(1)/log
 	$(3) LEVEL=$(1) MODE=$(2) SPEF=$(BUILD)/$(1)/final/$(1)_slow.spef SDC=$(HANDOFF)/sdc/$(1)_$(2).sdc \
 	RUN='commit $(HANDOFF_COMMIT) ($(HANDOFF_TREE) tree)')
 
-# The SRAM's layout holds empty placeholder cells of its bit cell kit.
-GDS_CHECK := --top markab --cell write_buffer=4 --cell $(SRAM)=20 \
+# The SRAM's layout holds empty placeholder cells of its bit cell kit. Every cell of the kit's
+# cells and of the SRAM must hold the kit's layout once.
+GDS_CHECK := --top markab --cell write_buffer=4 --cell $(SRAM)=20 --library $(CELL_GDS) --library $(SRAM_GDS) \
 	--allow-empty 'RM_IHPSG13_2P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)'
 
 # The flat timing reports come from make signoff's own checks, so they must be newer than
@@ -455,6 +462,12 @@ check-handoff-fails: $(TOP)/final/markab.gds
 		> $(CHECKS)/handoff/gds_check_fails.txt; test $$? -eq 1
 	grep '^FAIL write_buffer has no shapes on Activ, GatPoly, Metal1' $(CHECKS)/handoff/gds_check_fails.txt
 	rm $(CHECKS)/handoff/empty_partition.gds
+	python3 scripts/check_gds.py double --cell sg13g2_inv_1 $< $(CHECKS)/handoff/doubled_cell.gds
+	python3 scripts/check_gds.py check $(GDS_CHECK) $(CHECKS)/handoff/doubled_cell.gds \
+		> $(CHECKS)/handoff/gds_check_doubled.txt; test $$? -eq 1
+	grep '^FAIL sg13g2_inv_1 differs from its layout in .*sg13g2_stdcell.gds: layer 8/0' \
+		$(CHECKS)/handoff/gds_check_doubled.txt
+	rm $(CHECKS)/handoff/doubled_cell.gds
 
 # CONTINUOUS INTEGRATION
 ci-layout: place-write_buffer check-floorplan check-floorplan-fails equiv-write_buffer early-write_buffer early-markab

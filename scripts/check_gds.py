@@ -16,6 +16,37 @@ def read(path):
     return layout
 
 
+def signature(layout, cell):
+    """Shapes per layer and placements per child cell, by name: what a second copy of a cell's
+    layout, merged into the same cell, doubles."""
+    shapes = {}
+    for layer in layout.layer_indexes():
+        count = cell.shapes(layer).size()
+        if count:
+            info = layout.get_info(layer)
+            shapes[f"{info.layer}/{info.datatype}"] = count
+    children = {}
+    for instance in cell.each_inst():
+        name = layout.cell(instance.cell_index).name
+        children[name] = children.get(name, 0) + instance.cell_inst.size()
+    return shapes, children
+
+
+def differences(layout, cell, library, reference):
+    """How a cell differs from the cell of the same name in a library, as short phrases."""
+    own, own_children = signature(layout, cell)
+    kit, kit_children = signature(library, reference)
+    found = []
+    for key in sorted(set(own) | set(kit)):
+        if own.get(key, 0) != kit.get(key, 0):
+            found.append(f"layer {key}: {own.get(key, 0)} shapes, library {kit.get(key, 0)}")
+    for key in sorted(set(own_children) | set(kit_children)):
+        if own_children.get(key, 0) != kit_children.get(key, 0):
+            found.append(f"{key}: placed {own_children.get(key, 0)} times, library "
+                         f"{kit_children.get(key, 0)}")
+    return found
+
+
 def placements(layout, top):
     counts = {top.cell_index(): 1}
     for index in layout.each_cell_top_down():
@@ -61,6 +92,25 @@ def check(arguments):
         size = "empty" if box.empty() else f"{box.width():.2f} x {box.height():.2f} um"
         print(f"{name}: {count} placements, {cell.child_instances()} instances inside, {size}")
 
+    # CELLS OF THE LIBRARIES
+    # Each cell that a library defines must hold that library's layout once: a merge that
+    # reads a cell from two files puts both copies into one cell.
+    for path in arguments.library:
+        library = read(path)
+        same = 0
+        for cell in layout.each_cell():
+            reference = library.cell(cell.name)
+            if reference is None or counts.get(cell.cell_index(), 0) == 0:
+                continue
+            found = differences(layout, cell, library, reference)
+            if found:
+                faults.append(f"{cell.name} differs from its layout in {path}: "
+                              f"{'; '.join(found[:3])}" + (f" and {len(found) - 3} more"
+                                                            if len(found) > 3 else ""))
+            else:
+                same += 1
+        print(f"{path}: {same} cells equal to the library's")
+
     # EMPTY CELLS
     allowed = re.compile(arguments.allow_empty) if arguments.allow_empty else None
     for cell in layout.each_cell():
@@ -94,6 +144,23 @@ def empty(arguments):
     return 0
 
 
+def double(arguments):
+    layout = read(arguments.gds)
+    cell = layout.cell(arguments.cell)
+    if cell is None:
+        print(f"{arguments.cell} is not in {arguments.gds}")
+        return 1
+    top = layout.top_cell()
+    for layer in layout.layer_indexes():
+        shapes = cell.shapes(layer)
+        for shape in list(shapes.each()):
+            shapes.insert(shape)
+    options = db.SaveLayoutOptions()
+    options.select_cell(top.cell_index())
+    layout.write(arguments.out, options)
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -102,6 +169,8 @@ def main():
     checking.add_argument("--top", required=True)
     checking.add_argument("--cell", action="append", default=[], help="NAME=PLACEMENTS")
     checking.add_argument("--allow-empty", help="regular expression of cells that may be empty")
+    checking.add_argument("--library", action="append", default=[],
+                          help="GDS whose cells must appear unchanged")
     checking.add_argument("gds")
 
     emptying = commands.add_parser("empty")
@@ -109,8 +178,14 @@ def main():
     emptying.add_argument("gds")
     emptying.add_argument("out")
 
+    doubling = commands.add_parser("double")
+    doubling.add_argument("--cell", required=True)
+    doubling.add_argument("gds")
+    doubling.add_argument("out")
+
     arguments = parser.parse_args()
-    sys.exit(check(arguments) if arguments.command == "check" else empty(arguments))
+    commands = {"check": check, "empty": empty, "double": double}
+    sys.exit(commands[arguments.command](arguments))
 
 
 if __name__ == "__main__":
