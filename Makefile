@@ -465,8 +465,9 @@ check-handoff-fails: $(TOP)/final/markab.gds
 	python3 scripts/check_gds.py double --cell sg13g2_inv_1 $< $(CHECKS)/handoff/doubled_cell.gds
 	python3 scripts/check_gds.py check $(GDS_CHECK) $(CHECKS)/handoff/doubled_cell.gds \
 		> $(CHECKS)/handoff/gds_check_doubled.txt; test $$? -eq 1
-	grep '^FAIL sg13g2_inv_1 differs from its layout in .*sg13g2_stdcell.gds: layer 8/0' \
+	grep '^FAIL sg13g2_inv_1 differs from its layout in .*sg13g2_stdcell.gds: layer 1/0: 8 shapes, library 4' \
 		$(CHECKS)/handoff/gds_check_doubled.txt
+	grep '^GDS CHECK FAILED: 1 faults' $(CHECKS)/handoff/gds_check_doubled.txt
 	rm $(CHECKS)/handoff/doubled_cell.gds
 
 # CONTINUOUS INTEGRATION
