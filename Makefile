@@ -384,6 +384,27 @@ drc-kit-deep-sram: $(SRAM_GDS) scripts/drc_summary.py tests/cases/drc_sram_wrapp
 
 .PHONY: drc-kit-deep-markab drc-kit-deep-fails drc-kit-deep-sram
 
+# A block with one of the kit's cells doubled: the library check and the partition's GDS for the
+# top level's merge must fail on it, and pass on the same block as the kit draws it.
+GDS_CASE := $(CHECKS)/gds_library_case
+gds-library-fails: tests/cases/gds_library_cells.py scripts/check_gds.py scripts/gds_block.py
+	rm -rf $(GDS_CASE) && mkdir -p $(GDS_CASE)
+	python3 tests/cases/gds_library_cells.py $(CELL_GDS) $(GDS_CASE)/good.gds $(GDS_CASE)/bad.gds
+	python3 scripts/check_gds.py check --top case_block --library $(CELL_GDS) $(GDS_CASE)/good.gds
+	python3 scripts/gds_block.py --library $(CELL_GDS) --top case_block $(GDS_CASE)/good.gds \
+		$(GDS_CASE)/good_block.gds
+	python3 scripts/check_gds.py check --top case_block --library $(CELL_GDS) $(GDS_CASE)/bad.gds \
+		> $(GDS_CASE)/check_bad.txt; test $$? -eq 1
+	grep '^FAIL sg13g2_inv_1 differs from its layout in .*sg13g2_stdcell.gds: layer 1/0: 8 shapes, library 4' \
+		$(GDS_CASE)/check_bad.txt
+	grep '^GDS CHECK FAILED: 1 faults' $(GDS_CASE)/check_bad.txt
+	python3 scripts/gds_block.py --library $(CELL_GDS) --top case_block $(GDS_CASE)/bad.gds \
+		$(GDS_CASE)/bad_block.gds > $(GDS_CASE)/block_bad.txt; test $$? -eq 1
+	grep '^FAIL sg13g2_inv_1 differs from its layout in .*sg13g2_stdcell.gds' $(GDS_CASE)/block_bad.txt
+	test ! -e $(GDS_CASE)/bad_block.gds
+
+.PHONY: gds-library-fails
+
 # HAND-OFF
 # The views for chip integration, gathered after make signoff from the same build folder
 # into $(BUILD)/handoff, which every run writes anew and ends with MANIFEST.tsv.

@@ -33,6 +33,7 @@ step code-tests     make -C model test
 step code-package   make -C model package THREADS="$THREADS"
 step cell-classes-bad-case make cell-classes-fails
 step drc-kit-bad-case make drc-kit-deep-fails
+step gds-library-bad-case make gds-library-fails
 
 # FUNCTION
 step function-markab signoff run signoff/markab.toml --only "$FUNCTION_CHECKS" \
@@ -57,7 +58,7 @@ wait
 passed=0
 failed=0
 failures=()
-for name in code-generated code-tests code-package cell-classes-bad-case drc-kit-bad-case function-markab function-write_buffer \
+for name in code-generated code-tests code-package cell-classes-bad-case drc-kit-bad-case gds-library-bad-case function-markab function-write_buffer \
     place-write_buffer floorplan-write_buffer floorplan-bad-case equiv-write_buffer \
     early-write_buffer early-markab; do
     if [ ! -f "$LOGS/$name.verdict" ]; then

@@ -100,7 +100,7 @@ It runs the code and reference-model tests, the sign-off command's function chec
 (lock, design description, testbench, coverage, mutants) at both levels, the partition's layout flow
 through placement with the floorplan check and its failing case, the equivalence
 proof of the placed partition against the RTL, the early sign-off of both
-levels, and the failing cases of the cell-class count and of the deep DRC summary. It ends on a line with the count of passed and failed steps.
+levels, and the failing cases of the cell-class count, of the deep DRC summary and of the GDS check of the kit's cells. It ends on a line with the count of passed and failed steps.
 
 Other targets:
 
@@ -108,7 +108,8 @@ Other targets:
 |---|---|
 | `make signoff` | every level from a clean checkout to GDS, the sign-off command at both levels, the project's own checks and both levels' floorplan checks |
 | `make check-floorplan-markab` | the placed top level against its floorplan and scan targets |
-| `make handoff` | after `make signoff`, the views for chip integration in `build/handoff/`: the assembled GDS, both levels' LEF, Liberty at three corners, netlists, SPEF and stand-alone SDC, the flat timing reports and a manifest with checksums |
+| `make handoff` | after `make signoff`, the views for chip integration in `build/handoff/`: the assembled GDS, both levels' LEF, Liberty at three corners, netlists, SPEF and stand-alone SDC, the flat timing reports and a manifest with checksums; the GDS is checked first, with every cell of the kit's cell and SRAM GDS equal to the kit's layout |
+| `make gds-library-fails` | the GDS check and the partition's GDS for the top level's merge on a block with one of the kit's cells doubled, where both must fail |
 | `make cell-classes` | after `make signoff`, each level's placed cells, area and power by class, in `build/cell_classes/` |
 | `make drc-extra-rules` | the sign-off command's DRC item with the kit's extra rules at both levels; the top level's runs with one job and needs the machine to itself |
 | `make drc-kit-deep-markab` | the kit's own DRC script on the top level's GDS in its hierarchical mode, with its extra rules deck beside the forbidden-layer and pin tables (the main rules are sign-off's), and its failing case first; needs the machine to itself |
