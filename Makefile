@@ -321,7 +321,7 @@ signoff: gds-write_buffer abstract-write_buffer gds-markab
 # The main and the extra rules on each level's GDS, outside make signoff because the extra
 # rules run on one core for hours at the top. Each run has its own output folder. The top
 # level's run needs the machine to itself and one job, because its parts run out of memory
-# side by side, and it had not ended after three and a half hours.
+# side by side, and its extra rules deck had not ended after 5 h 7 min on one core.
 drc-extra-rules-write_buffer: gds-write_buffer
 	signoff run signoff/write_buffer_extra_rules.toml --only drc -D build=$(BUILD) \
 		--out $(BUILD)/signoff/write_buffer_extra_rules

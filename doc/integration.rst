@@ -406,21 +406,22 @@ What the block does not provide
 * The kit's extra DRC rules at the top level. Sign-off ran the kit's main
   rules on both levels in the closing run. The main and extra rules passed on
   the partition's GDS with no marker (862 rules). On the top level's GDS the
-  sign-off command cannot run the extra rules on a machine of 48 GB: alone,
-  its extra rules deck was stopped by the kernel for lack of memory at
-  43.9 GiB. The kit's own DRC script in its hierarchical mode stands in for
-  it, and is not the sign-off command's check. Its second run finished: 292
-  rules, 21,763 markers, all inside the 20 SRAM placements (pSD.d, pSD.d1
-  and M2.c1) and none on the block's own cells and wiring (run record of the
-  extra rules). The kit's SRAM alone has no marker, so the pSD markers come
-  from the SRAM's placement in this layout. The top level's GDS of release
-  1.0 holds every shape of the SRAM's cells twice (its merge reads the
-  SRAM's layout directly and again inside the partition's GDS), the likely
-  cause; this is not yet fixed, and a chip that merges this GDS gets the
-  doubled cells. The sign-off command's decks take the SRAMs as black boxes,
-  and the top
-  level's LVS compares the partitions at their pins, with each partition
-  checked in its own sign-off.
+  sign-off command has given no result: on release 1.0's GDS, alone, its
+  extra rules deck was stopped by the kernel for lack of memory at
+  43.9 GiB, and on the fixed GDS described below its deck had not ended
+  after 5 h 7 min. The kit's own DRC script in its hierarchical mode stands in
+  for it, and is not the sign-off command's check. Its last finished run, on
+  release 1.0's GDS, gave 292 rules and 21,763 markers, all inside the 20
+  SRAM placements (pSD.d, pSD.d1 and M2.c1) and none on the block's own
+  cells and wiring (run record of the extra rules). It has not yet finished
+  a run on the fixed GDS. The sign-off command's decks take the SRAMs as
+  black boxes, and the top level's LVS compares the partitions at their
+  pins, with each partition checked in its own sign-off.
+* Release 1.0's top-level GDS held every shape of the kit's standard cells
+  and of the SRAM's cells twice, because its merge read them directly and
+  again inside the partition's GDS. Do not merge that GDS into the chip.
+  The merge now reads each cell's layout once, and the hand-off's GDS check
+  fails on any cell whose shapes or children differ from the kit's.
 * Test patterns. No ATPG was run, so there is no fault coverage figure and
   no scan description file. The scan shift check shows only that every chain
   shifts.

@@ -7,22 +7,28 @@ and the extra rules ran on each level's release GDS with a second sign-off
 configuration of each level, which includes the same limits and design
 description and sets ``extra_rules`` (``make drc-extra-rules`` runs both, one
 after the other). At the partition this passed. At the top level the sign-off
-command cannot run them on this machine: in its third run, alone and with one
-job, the kernel stopped its extra rules deck for lack of memory at 43.9 GiB,
-on a machine of 47.2 GiB, and no kind of machine that the project can move to
-has more than 48 GB. ``signoff/pending`` lists this as a ``tool:`` row. The
-kit's own DRC script with its extra rules, in its hierarchical (deep) mode
-(``make drc-kit-deep-markab``), stands in; it is not the sign-off command's
-check. Its second run, alone on the machine, finished after 4 hours 26
-minutes: 292 rules and 21,763 markers, every one of them inside the 20 SRAM
-placements, 1,088 in each, and none on the top level's or the partition's own
-cells and wiring. The kit's SRAM checked alone by the same script has no
-marker, so 21,760 of the markers come from the SRAM's placement in this
-layout. The top level's GDS holds every shape of the SRAM's cells twice, as
-its merge reads the SRAM's layout twice; that is the likely cause. The
-markers are listed below and are not fixed.
-Every run read the GDS of release 1.0 (top-level layout run 12 with
-partition layout run 10), checked by SHA-256.
+command has not given a result on this machine. On release 1.0's GDS, in its
+third run, alone and with one job, the kernel stopped its extra rules deck
+for lack of memory at 43.9 GiB, on a machine of 47.2 GiB, and no kind of
+machine that the project can move to has more than 48 GB. That GDS held the
+kit's standard cells and the SRAM's cells twice, a fault of the top level's
+GDS merge that is now fixed (section Each cell's layout once). On the fixed
+GDS the fourth run, alone and with one job, kept its deck at or under 28.3 GiB but had
+not ended after 5 h 7 min, and was stopped by its process id so that the
+session's work could land. ``signoff/pending`` lists this as a ``tool:``
+row. The kit's own DRC script with its extra rules, in its hierarchical
+(deep) mode (``make drc-kit-deep-markab``), stands in; it is not the sign-off
+command's check. Its second run, alone on release 1.0's GDS, finished after
+4 hours 26 minutes: 292 rules and 21,763 markers, every one of them inside
+the 20 SRAM placements, 1,088 in each, and none on the top level's or the
+partition's own cells and wiring. The kit's SRAM checked alone by the same
+script has no marker, and placed twice in a wrapper cell only 4 M2.c1
+markers. The doubled cells are the likely cause of the pSD markers. The
+stand-in has not yet finished a run on the fixed GDS, so whether they are
+gone is not known.
+The first six runs of the top level read the GDS of release 1.0 (top-level
+layout run 12 with partition layout run 10), the later ones the fixed GDS,
+each checked by SHA-256.
 
 =============  ==============================================  ================  ======  =======  ==========  ===========  ===============================================
 Level          Check                                           GDS (SHA-256)     Rules   Markers  Time        Memory, GiB  Verdict
@@ -34,6 +40,8 @@ markab         sign-off command, run 3, alone, ``-j 1``        b528b47678cd961c 
 markab         kit's script, deep, main and extra rules        b528b47678cd961c  n/a     n/a      1 h 33 min  28.0         stopped, not finished
 markab         kit's script, deep, extra rules (stands in)     b528b47678cd961c  20      0        1 h 10 min  4.7          stopped, not finished
 markab         kit's script, deep, extra rules, run 2, alone   b528b47678cd961c  292     21,763   4 h 26 min  7.1          FAIL, all markers inside the SRAMs
+markab         kit's script, deep, extra rules, run 3, alone   ecd2469d7e249d9f  n/a     n/a      over 3.5 h  5.5          ended with its session, not finished
+markab         sign-off command, run 4, alone, ``-j 1``        ecd2469d7e249d9f  n/a     n/a      5 h 11 min  28.3         stopped, not finished
 SRAM alone     kit's script, deep, extra rules                 kit's GDS         292     0        6 min       0.6          no marker
 SRAM wrapped   kit's script, deep, two placements (m0, r0)     kit's GDS         292     4        8 min       n/a          M2.c1 only
 =============  ==============================================  ================  ======  =======  ==========  ===========  ===============================================
@@ -86,6 +94,34 @@ part had ended without a report, and the main rules had passed on this GDS
 in the release run, so the command was stopped by its process id at 22:54,
 4 hours 19 minutes after its start (status 143), and started the kit's
 script.
+
+The fourth run (2026-12-22, 13:18) read the fixed GDS (section Each cell's
+layout once), rebuilt from a clean clone of commit 7a77e43 on a new machine
+of the same kind (15 cores, 47.2 GiB). It was the first run in its session,
+alone on the machine, with one job and its own output folder::
+
+   signoff run signoff/markab_extra_rules.toml --only drc -j 1 -D build=build --out build/signoff/markab_extra_rules_s9
+
+==============================================  ==========================================
+Part                                            Run 4: start, time, memory
+==============================================  ==========================================
+GDS held to the database, checked copy written  13:18, 4 min
+extra rules deck (flat, one thread)             13:22, 5 h 7 min, 28.3, stopped
+wells deck (deep, nwell and nbulay tables)      not started
+main rules decks (tiled)                        not started
+==============================================  ==========================================
+
+The command held this GDS to the database in 4 minutes, against 50 in the
+third run, and started the extra rules deck before the wells deck. The deck
+ran on one core throughout. Its memory rose to 12 GiB in its first ten
+minutes, and then rose by about 2.5 GiB an hour, where the third run's rose by
+8 (15.5 GiB at 13:52, 21.3 at 15:22, 24.2 at 16:22, 28.3 at 17:22, 26.8 at
+18:22). The whole machine used at most 31.0 GiB. It had not ended, and had
+written no report, when it was stopped by its process id at 18:29, 5 h 11 min
+after the command's start, so that the session's work could land before its
+sixth hour. With the doubled cells gone the deck did not run out of memory in
+that time, but at its rate it would pass 40 GiB after about five more hours,
+and a working session here ends after eight. Its end is not known.
 
 The kit's script in deep mode
 -----------------------------
@@ -171,8 +207,7 @@ the check runs on a GDS without them. The fix is in the flow scripts: the top
 level's merge must read each cell's layout once, and the GDS check must
 compare the SRAM's cells with the kit's so that it fails on a doubled cell.
 The top level's GDS then changes, so the sign-off runs again, and this check
-runs again on the new GDS, alone. None of this was done in this run's
-session, and the markers stand as listed.
+runs again on the new GDS, alone.
 
 An earlier form of the target (2026-12-21, 16:41 to 18:15) ran the main
 rules' 37 tables beside the extra rules deck, four parts at a time with
@@ -201,6 +236,60 @@ rules and the marker taken out, and on a log line of a crashed part::
    lesser: 289 rules in 1 result databases, 0 markers
    FAIL lesser: 3 rules of build/kit_drc/area_case were not run, for example forbidden.baspoly, forbidden.biwind, forbidden.pemwind
    FAIL area_case: a part of the run crashed: x | ERROR   | sg13g2_maximal generated an exception: ...
+
+Each cell's layout once
+-----------------------
+
+The GDS merge adds up the shapes of every file that holds a cell of a given
+name. The top level's merge read the kit's standard-cell GDS, the SRAM's GDS
+and the partition's GDS, and the partition's GDS holds the standard cells and
+the SRAM that it places, so every kit cell that both levels use came out
+with its shapes twice, and every cell under the SRAM with its children
+placed twice. The partition's own GDS reads each library once and was right.
+
+The fix is in the flow scripts (commit f20eb4d):
+
+* ``scripts/gds_block.py`` writes a copy of the partition's GDS for the top
+  level's merge, with every cell that the kit's cell or SRAM GDS defines
+  left empty, after it has held each such cell to the library's layout
+  (shapes per layer, and children). It fails if one differs, so that no
+  layout of the partition can be lost. The top level's merge reads this copy.
+* The GDS check of the hand-off (``scripts/check_gds.py check``) takes the
+  kit's cell and SRAM GDS as libraries, and fails on any placed cell whose
+  shapes or children differ from the library's cell of that name.
+
+Both were seen to fail on a bad input. On release 1.0's top-level GDS the
+check gave 224 faults, one for each cell of the kit that the top level
+places, for example::
+
+   FAIL sg13g2_inv_1 differs from its layout in .../sg13g2_stdcell.gds: layer 1/0: 8 shapes, library 4; ...
+
+and ``gds_block.py`` failed on that GDS too, since it holds the doubled cells.
+``make gds-library-fails`` (in CI, 3 s) builds a block of two of the kit's
+cells, once as drawn and once with one cell's shapes doubled, and both
+scripts must pass the first and fail the second. ``make check-handoff-fails``
+also checks a copy of the top level's GDS with ``sg13g2_inv_1`` doubled.
+
+The DEF of both levels is unchanged, and so is the partition's GDS. The new
+top-level GDS is 123,130,412 bytes against release 1.0's 124,127,110, and
+passes the GDS check with every placed cell equal to the kit's::
+
+   .../sg13g2_stdcell.gds: 59 cells equal to the library's
+   .../RM_IHPSG13_2P_256x32_c2_bm_bist.gds: 169 cells equal to the library's
+   GDS CHECK PASSED: build/markab/final/markab.gds
+
+Of the same 228 cells, release 1.0's GDS had 4 equal, which is where its 224
+faults come from. A clean clone of commit 7a77e43 on a new machine rebuilt
+both levels to GDS in 4 min 28 s at 8 threads (2026-12-22, 13:10), with these
+SHA-256 sums::
+
+   ecd2469d7e249d9f8cb34e53a2dda62967a0199c04fa22082cc437c12f363615  markab.gds
+   1d554ab15dfc001f60416d3af63455904f32cd004267c1eecf38d70dadd86d20  write_buffer.gds
+
+The stand-in's third run read the fixed GDS, alone on the machine
+(2026-12-22, from 06:15). Its forbidden-layer and pin tables finished in its
+first minutes, and its extra rules deck was still running at 09:45, at 5.5 GiB
+on one core, when its session ended and stopped it. It left no result.
 
 What the stand-in leaves out
 ----------------------------

@@ -19,7 +19,9 @@ Run records are in `runs/`.
 
 **Release 1.0** was built from commit 395829a: one `make signoff` with the release bars
 on a clean checkout gave SIGNOFF PASS at both levels, with the project's own checks and both floorplan checks passing, and `make handoff` built the views for chip
-integration (`runs/release_1_0.rst`).
+integration (`runs/release_1_0.rst`). Its top-level GDS holds every shape of
+the kit's standard cells and SRAM cells twice. The merge is fixed on the main
+branch, and no release has been built with the fix yet.
 
 ## Targets and results
 
@@ -49,7 +51,7 @@ partition layout run 10), unless the source says otherwise.
 | Placed cells, whole design | about 86,000 | 149,905 placed (top 45,549, partition 26,089 each): 91,439 synthesized logic, scan flip-flops and clock gates, 29,874 repair buffers, 8,875 ties, 8,488 clock tree cells, 6,139 hold cells, 2,840 port buffers, 2,250 antenna diodes (`runs/placed_cells_by_class.rst`) | `make cell-classes`, release layout |
 | Mutants caught, top and partition | 26 of 30, 14 of 20 | 30 of 30 and 20 of 20; 27 of 30 and 20 of 20 | release run |
 | Coverage, top and partition | 90% | 99.882% lines, 99.425% branches; 100% and 100% | release run |
-| DRC, the kit's main and extra rules | no marker | main rules (590) clean at both levels; extra rules (862) clean on the partition; at the top not by sign-off: its run cannot serve the design here (alone with one job, its extra rules deck was stopped by the kernel for lack of memory at 43.9 GiB on a 47.2 GiB machine; a `tool:` row); the kit's script in deep mode stands in and is not sign-off's check: 292 rules, 21,763 markers, all inside the 20 SRAM placements (pSD.d, pSD.d1, M2.c1), none on the design's own cells and wiring; the SRAM alone has none; the top GDS holds the SRAM's shapes twice (likely cause, not fixed) | release run, `make drc-extra-rules`, `make drc-kit-deep-markab`, `make drc-kit-deep-sram` (`runs/extra_drc_rules.rst`) |
+| DRC, the kit's main and extra rules | no marker | main rules (590) clean at both levels; extra rules (862) clean on the partition; at the top no result by sign-off (a `tool:` row): on release 1.0's GDS its extra rules deck ran out of memory at 43.9 GiB on a 47.2 GiB machine, and on the fixed GDS it had not ended after 5 h 7 min at up to 28.3 GiB; the kit's script in deep mode stands in and is not sign-off's check: on release 1.0's GDS 292 rules, 21,763 markers, all inside the 20 SRAM placements (pSD.d, pSD.d1, M2.c1), none on the design's own cells and wiring; that GDS held the kit's cells twice (fixed, the likely cause of the pSD markers); no finished run yet on the fixed GDS | release run, `make drc-extra-rules`, `make drc-kit-deep-markab`, `make drc-kit-deep-sram` (`runs/extra_drc_rules.rst`) |
 
 Both levels passed their whole sign-off with the release bars in one run from a
 clean checkout, and the project's own checks (scan shift through all 33 chains,
@@ -58,20 +60,24 @@ with the partition budgets in all four placements, clock arrival at port
 registers) and both floorplan checks passed, so the design is signed off. One
 check outside the sign-off stays open in `signoff/pending`, as a `tool:` row:
 the kit's extra DRC rules ran clean on the partition, but on the top level
-the sign-off command cannot run them on this machine. Alone and with one job,
-its extra rules deck grew for 2 h 48 min until the kernel stopped it for lack
-of memory at 43.9 GiB (the machine has 47.2 GiB, and the project can move to
-none with more than 48 GB). The kit's own DRC script in its hierarchical mode
+the sign-off command has given no result on this machine. On release 1.0's
+GDS, alone and with one job, its extra rules deck grew for 2 h 48 min until
+the kernel stopped it for lack of memory at 43.9 GiB (the machine has 47.2
+GiB, and the project can move to none with more than 48 GB). That GDS held
+every shape of the kit's standard cells and of the SRAM's cells twice,
+because the top level's merge read them directly and again inside the
+partition's GDS. The merge now reads the partition's GDS with the kit's cells
+left empty, and the hand-off's GDS check fails on any cell that differs from
+the kit's. On the fixed GDS the deck stayed under 28.3 GiB but had not ended
+after 5 h 7 min on one core. The kit's own DRC script in its hierarchical mode
 stands in for it (`make drc-kit-deep-markab`); it is not the sign-off
-command's check. Its second run, alone, finished after 4 h 26 min with 292
-rules and 21,763 markers, every one inside the 20 SRAM placements (1,088 in
-each: pSD.d and pSD.d1 on four rows of the macro, and 3 M2.c1 in its row
-decoder) and none on the design's own cells and wiring. The kit's SRAM alone
-has no marker, and placed in a wrapper only the M2.c1 ones, so the pSD
-markers come from the SRAM's placement in this layout. The top level's GDS
-holds every shape of the SRAM's cells twice, because its merge reads the
-SRAM's layout directly and again inside the partition's GDS: that is the
-likely cause, and it is not yet fixed (`runs/extra_drc_rules.rst`).
+command's check. Its last finished run, on release 1.0's GDS, gave 292 rules
+and 21,763 markers, every one inside the 20 SRAM placements (pSD.d and
+pSD.d1 on four rows of the macro, and 3 M2.c1 in its row decoder) and none
+on the design's own cells and wiring. The kit's SRAM alone has no marker,
+and placed in a wrapper only the M2.c1 ones, so the doubled cells are the
+likely cause of the pSD markers. The stand-in has not yet finished a run on
+the fixed GDS (`runs/extra_drc_rules.rst`).
 Note also that
 the placed cell count is 74% above the requirement's "about 86,000": the
 synthesized logic, buffers and ties aside, is 93,345 cells (9% over), and the
