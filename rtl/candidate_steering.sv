@@ -8,6 +8,7 @@ module candidate_steering
   input  logic                           scan_en,
   input  logic                           open,          // partitions out of reset
   input  logic                           offer_open,    // scheduler seen idle after reset
+  input  logic                           fold_enable,   // CONTROL[1]
 
   // PARTITION CANDIDATES
   input  logic [3:0]                     cand_valid,
@@ -34,6 +35,7 @@ module candidate_steering
   output logic [3:0][BURST_BITS-1:0]     gnt_burst,
   output logic [ENTRY_BITS-1:0]          grant_entry,
   output logic [BURST_BITS-1:0]          grant_burst,
+  output logic                           grant_fold,    // CONTROL[1] when the granted port was loaded
 
   // GRANTS NOT TAKEN AND RMW READS
   output logic                           poison_request,
@@ -90,6 +92,7 @@ module candidate_steering
   // The first slot is the port register. The grant pins drive only its load
   // enables and the grant capture registers.
   logic [7:0][ENTRY_BITS-1:0] port_entry;
+  logic [7:0]                 port_fold;
 
   for (genvar b = 0; b < 8; b++) begin : g_bank
     localparam int P = b % 4;
@@ -115,12 +118,16 @@ module candidate_steering
     logic                  front_rank;
     logic [14:0]           front_row;
     logic [5:0]            front_col;
+    logic                  front_fold;
 
     assign arrive = arrive_valid[P] & (arrive_burst[P][BANK_LSB + 2] == b[2]);
     assign grant  = sch_wgnt_valid & (sch_wgnt_bank == 3'(b)) & sch_wr_valid[b] & (sch_wgnt_rmw == sch_wr_rmw[b]);
 
-    assign front_load = (grant & (back_valid | arrive)) | (~front_valid & arrive);
-    assign back_load  = arrive & front_valid & (~grant | back_valid);
+    // Neither slot loads while the top is in reset, so that a grant or a candidate
+    // in the first cycle of a reset leaves the fields of the last offered candidate
+    // on the port for a late grant to poison.
+    assign front_load = rst_n & ((grant & (back_valid | arrive)) | (~front_valid & arrive));
+    assign back_load  = rst_n & arrive & front_valid & (~grant | back_valid);
     assign front_next = grant ? (back_valid | arrive) : (front_valid | arrive);
 
     always_ff @(posedge clk) begin
@@ -148,11 +155,15 @@ module candidate_steering
       .gated_clk   (front_clk)
     );
 
+    // The port keeps CONTROL[1] of the cycle in which its candidate was offered. A
+    // poison burst for these fields is encoded with it, because reset sets CONTROL[1]
+    // again before a late grant can come, and the burst is read under the old value.
     always_ff @(posedge front_clk) begin
       front_entry  <= back_valid ? back_entry  : arrive_entry[P];
       front_rank   <= back_valid ? back_rank   : arrive_burst[P][RANK_LSB];
       front_row    <= back_valid ? back_row    : arrive_burst[P][ROW_LSB +: 15];
       front_col    <= back_valid ? back_col    : arrive_burst[P][COLUMN_LSB +: 6];
+      front_fold   <= fold_enable;
     end
 
     assign sch_wr_rmw[b]          = front_rmw;
@@ -161,6 +172,7 @@ module candidate_steering
     assign sch_wr_rank[b]         = front_rank;
     assign sch_wr_row[15*b +: 15] = front_row;
     assign sch_wr_col[6*b +: 6]   = front_col;
+    assign port_fold[b]           = front_fold;
 
     clock_gate u_back_gate (
       .clk         (clk),
@@ -193,6 +205,7 @@ module candidate_steering
   logic                  capture_rank;
   logic [14:0]           capture_row;
   logic [5:0]            capture_col;
+  logic                  capture_fold;
 
   always_ff @(posedge clk) begin
     capture_valid      <= sch_wgnt_valid;
@@ -204,6 +217,7 @@ module candidate_steering
     capture_rank       <= sch_wr_rank[sch_wgnt_bank];
     capture_row        <= sch_wr_row[15*sch_wgnt_bank +: 15];
     capture_col        <= sch_wr_col[6*sch_wgnt_bank +: 6];
+    capture_fold       <= port_fold[sch_wgnt_bank];
   end
 
   logic taken;
@@ -211,6 +225,7 @@ module candidate_steering
   assign taken       = capture_valid & capture_port_valid & (capture_rmw == capture_port_rmw);
   assign grant_entry = capture_entry;
   assign grant_burst = {capture_rank, capture_bank, capture_row, capture_col};
+  assign grant_fold  = capture_fold;
 
   // PARTITION GRANT REGISTERS
   // Every partition has its own copy of the grant capture, with the taken check ahead

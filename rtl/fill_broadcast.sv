@@ -28,11 +28,13 @@ module fill_broadcast
 
   assign arrive     = decoded_valid & decoded_fill;
   assign word_bad   = {decoded_class[1][1], decoded_class[0][1]};
-  assign word_fault = (decoded_class[0] == 2'd3) | (decoded_class[1] == 2'd3);
+  assign word_fault = |word_bad;
 
   // HOLD REGISTER
-  // Half 0 waits here for half 1, because an address fault in any word of the
-  // burst makes all four fill words bad.
+  // Half 0 waits here for half 1, because an uncorrectable word or an address
+  // fault in any word of the burst makes all four fill words bad. A read from
+  // a wrong address mostly gives uncorrectable words and can leave some words
+  // clean.
   logic                  hold_fault;
   logic [1:0]            hold_bad;
   logic [1:0]            hold_partition;

@@ -3,9 +3,7 @@ module link_stage #(
   parameter int WIDTH = 136
 ) (
   input  logic             clk,
-  input  logic             rst_n,
   input  logic             scan_en,
-  input  logic             open,          // ready stays low while this is low
 
   input  logic             in_valid,
   input  logic [WIDTH-1:0] in_data,
@@ -26,27 +24,22 @@ module link_stage #(
   logic             out_clk;
   logic             skid_clk;
 
-  // The reset register masks ready in the first cycle of a reset, before the
-  // ready register itself has cleared, so that no transfer is taken and lost.
-  assign in_ready  = ready_q & rst_n;
+  assign in_ready  = ready_q;
   assign in_fire   = in_valid & in_ready;
   assign out_free  = out_ready | ~out_valid;
   assign out_load  = out_free & (skid_valid | in_fire);
   assign skid_next = ~out_free & (skid_valid | in_fire);
 
   // VALID AND READY
+  // Not reset: the bus belongs to the fabric, and a reset of this block alone
+  // must not drop a transfer that the bus has taken. At power-on the stages
+  // empty in four cycles with in_valid low and out_ready high.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      out_valid  <= 1'b0;
-      skid_valid <= 1'b0;
-      ready_q    <= 1'b0;
-    end else begin
-      if (out_free) begin
-        out_valid <= skid_valid | in_fire;
-      end
-      skid_valid <= skid_next;
-      ready_q    <= open & ~skid_next;
+    if (out_free) begin
+      out_valid <= skid_valid | in_fire;
     end
+    skid_valid <= skid_next;
+    ready_q    <= ~skid_next;
   end
 
   // PAYLOAD

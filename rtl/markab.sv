@@ -260,6 +260,7 @@ module markab
   logic fill_issue_valid;
   logic fill_issue_discard;
   logic write_ignored;
+  logic grant_fold;
 
   candidate_steering u_candidate_steering (
     .clk            (clk),
@@ -268,6 +269,7 @@ module markab
     .scan_en        (scan_en),
     .open           (partitions_ready),
     .offer_open     (offer_open),
+    .fold_enable    (fold_enable),
     .cand_valid     (cand_valid),
     .cand_rmw       (cand_rmw),
     .cand_urgent    (cand_urgent),
@@ -288,6 +290,7 @@ module markab
     .gnt_burst      (gnt_burst),
     .grant_entry    (grant_entry),
     .grant_burst    (grant_burst),
+    .grant_fold     (grant_fold),
     .poison_request (poison_request),
     .fill_valid     (fill_issue_valid),
     .fill_discard   (fill_issue_discard),
@@ -473,7 +476,7 @@ module markab
     .drain_ecc         (drain_ecc),
     .poison_request    (poison_request),
     .poison_burst      (grant_burst),
-    .poison_fold       (fold_enable),
+    .poison_fold       (grant_fold),
     .inject_write      (inject_write),
     .inject_value      (inject_value),
     .inject_pending    (inject_pending),
@@ -538,9 +541,7 @@ module markab
 
   link_stage #(.WIDTH(136)) u_link_stage_west (
     .clk       (clk),
-    .rst_n     (rst_n_port),
     .scan_en   (scan_en),
-    .open      (partitions_ready),
     .in_valid  (link_in_valid),
     .in_data   (link_in_data),
     .in_ready  (link_in_ready),
@@ -551,9 +552,7 @@ module markab
 
   link_stage #(.WIDTH(136)) u_link_stage_east (
     .clk       (clk),
-    .rst_n     (rst_n_port),
     .scan_en   (scan_en),
-    .open      (1'b1),
     .in_valid  (link_middle_valid),
     .in_data   (link_middle_data),
     .in_ready  (link_middle_ready),
@@ -564,7 +563,7 @@ module markab
 
   // WRITE BUFFER PARTITIONS
   // Partition p serves the banks with bank[1:0] = p and owns scan chains
-  // 8+6p to 13+6p. The top's own chains are stitched by the flow.
+  // 9+6p to 14+6p. The top's own chains are stitched by the flow.
   assign scan_out[TOP_SCAN_CHAINS-1:0] = '0;
 
   write_buffer u_write_buffer_0 (

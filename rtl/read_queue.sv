@@ -122,9 +122,10 @@ module read_queue
     next_sequence <= entry_sequence[offer[INDEX_BITS-1:0]];
   end
 
-  // Read s is cleared when (count - s) mod 64 lies in 1 to 32.
+  // Read s is cleared when (count - s) mod 64 lies in 1 to 32. The port fields do
+  // not load while the top is in reset, so that they keep the last offered read.
   assign clear_distance = clear_count[next_burst[BANK_LSB +: 2]] - next_sequence - 1'b1;
-  assign offer_load     = offer_open & ~sch_rd_valid & next_valid & ~clear_distance[READ_RING_BITS-1];
+  assign offer_load     = rst_n & offer_open & ~sch_rd_valid & next_valid & ~clear_distance[READ_RING_BITS-1];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

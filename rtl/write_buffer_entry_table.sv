@@ -78,14 +78,19 @@ module write_buffer_entry_table
   // FLUSH TICK
   // One shared tick every ceil(delay / 4) cycles, so a partial entry expires
   // after four ticks, between 3/4 of the delay and the delay plus 3 cycles.
+  // The timer is cut to the new period as soon as the delay drops below it,
+  // so that a new value applies to the next write without the old period.
+  logic [5:0] tick_period;
+
   assign tick = tick_timer == '0;
   assign flush_now = flush_delay == '0;
+  assign tick_period = flush_now ? 6'd0 : 6'((flush_delay - 8'd1) >> 2);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       tick_timer <= '0;
-    end else if (tick) begin
-      tick_timer <= 6'((flush_delay - 8'd1) >> 2);
+    end else if (tick | (tick_timer > tick_period)) begin
+      tick_timer <= tick_period;
     end else begin
       tick_timer <= tick_timer - 6'd1;
     end
