@@ -156,10 +156,11 @@ Op  Name                  Effect
 
 A write beat with ``be`` zero is taken and is not forwarded to the write
 buffer, so it changes no data. A write beat or read with addr[31:30] not zero
-is rejected. It is not forwarded, it is counted in COUNT_REJECTED and it is
-logged with class 4. A rejected read still gets its two beats (below). Both
-kinds of write beat, with zero enables or rejected, still lock CONTROL[1].
-Configuration operations ignore addr[31:8] and are never rejected.
+is rejected, whatever its byte enables. It is not forwarded, it is counted in
+COUNT_REJECTED and it is logged with class 4. A rejected read still gets its
+two beats (below). Both kinds of write beat, with zero enables or rejected,
+still lock CONTROL[1]. Configuration operations ignore addr[31:8] and ``be``,
+and are never rejected.
 
 The host sees one ordering rule. A read returns the bytes of every write beat
 taken before it and of none taken after it, in the order in which the port took
@@ -177,9 +178,9 @@ Host responses
 Responses come in the order in which the port took the reads and
 configuration reads, rejected reads included. A beat stays on the port with its
 payload unchanged until ``host_rsp_ready`` is high. While ``host_rsp_ready``
-stays high the beats follow at one per cycle. After a cycle in which it was low,
-the port may show up to three idle cycles before the next beat, also between the
-two beats of one read.
+stays high the beats follow at one per cycle. After a cycle L in which it was
+low, the port may show idle cycles in L+2 to L+4, also between the two beats of
+one read.
 
 ===================  =====  ======  ======  ==================
 Request              Beats  Status  Last    Data
@@ -267,7 +268,9 @@ for every word of a host read or fill that is not clean, and for every rejected
 request. When two words of one DFI cycle need records, the lower word is
 recorded first, so the higher one is newer. Word records follow the order of
 the DFI read data. A rejection record and a word record whose events are less
-than 16 cycles apart at the ports can be in either order.
+than 16 cycles apart at the ports can be in either order. The event of a
+rejection is the cycle in which it leaves the intake, which is later than its
+take when a configuration read waits ahead of it.
 
 =========  =======  ================================================================
 Word       Bits     Field
@@ -280,9 +283,9 @@ high       [7:0]    syndrome (0 for a rejection)
 high       [12:8]   folded address bit named by an address fault (0 to 26), else 0
 =========  =======  ================================================================
 
-The class of a word follows its syndrome and does not depend on CONTROL[0]. The
-folded address bits and the syndrome classes are defined in the specification,
-section Address map and code.
+The class of a word follows its syndrome and depends on neither CONTROL[0] nor
+CONTROL[1]. The folded address bits and the syndrome classes are defined in
+the specification, section Address map and code.
 
 Configuration accesses against traffic
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -291,8 +294,9 @@ A configuration read is answered after every earlier response. Its value
 contains the effects of every request taken before it (the words of every
 earlier host read, earlier rejections and configuration writes) and of no
 request taken after it. Fills, discarded DFI cycles and ignored grants are not
-ordered against host requests, so a count that includes them is exact only
-when the scheduler and the PHY have been quiet since the event.
+ordered against host requests. A configuration read includes every such event
+at the ports up to the cycle in which the read was taken, and can include
+later ones.
 
 A configuration write takes effect before the next request taken by the port,
 except as given above for FLUSH_DELAY.
@@ -452,8 +456,8 @@ cycle in which it is low and R the first cycle in which it is high again.
   before ``host_req_ready`` rises, a grant that the scheduler meant for a
   candidate from before the reset poisons only the address of a candidate
   offered before the reset.
-* Counting of events before ``host_req_ready`` first rises after reset is free.
-  From then on every event is counted.
+* Counting and logging of events before ``host_req_ready`` first rises after
+  reset are free. From then on every event is counted and logged.
 
 ``rst_n`` may be low for a single cycle. At power-on it must be low for at
 least 16 cycles with every input defined and ``sch_wgnt_valid`` low, so that
@@ -509,8 +513,11 @@ Fill words with errors
    read from the wrong row can leave a zero syndrome in some words. A stored
    word is poisoned when it counts as bad and at least one of its bytes comes
    from the fill. A poisoned word reads back with the poison pattern as syndrome
-   (class uncorrectable, status 10) and its data returned as stored. A word that
-   the host wrote in full is never poisoned, whatever its fill word was.
+   (class uncorrectable, status 10) and its data returned as stored. A
+   poisoned word that has taken one of the bit flips listed in the
+   specification (Residual cases) is the exception, because a read corrects it
+   wrongly and a fill writes it back as a valid word. A word that the host
+   wrote in full is never poisoned, whatever its fill word was.
 
 Fill against host write
    A fill and a host write beat can need SRAM port A of one partition in the
