@@ -207,9 +207,8 @@ which it is high again, and S the first cycle from R+1 on in which
 =================  ============================================================================
 Cycle              At the ports
 =================  ============================================================================
-E+1                ``host_req_ready`` and ``link_in_ready`` low
-E+2                ``host_rsp_valid``, ``sch_wr_valid``, ``sch_rd_valid``, ``link_out_valid`` low
-R+7                ``link_in_ready`` high
+E+1                ``host_req_ready`` low
+E+2                ``host_rsp_valid``, ``sch_wr_valid``, ``sch_rd_valid`` low
 R+7 or S+3         ``host_req_ready`` high, whichever is later
 =================  ============================================================================
 
@@ -222,8 +221,17 @@ candidate or read to the scheduler.
 
 ``sch_idle`` must be high only when the scheduler holds no taken command and
 the PHY owes no read data. The block waits for it after every reset, so a
-scheduler that never raises it keeps the host port closed. The crossing bus
-does not wait for it.
+scheduler that never raises it keeps the host port closed.
+
+A reset of ``markab`` does nothing to the crossing bus. Its two stages are
+not reset by ``rst_n``, and ``link_in_ready`` depends only on their
+occupancy, so every transfer that the bus has taken leaves once, in order,
+whatever ``rst_n`` does. After power-on and after scan shift the stages hold
+unknown contents. The fabric must then hold ``link_in_valid`` low and
+``link_out_ready`` high for at least four consecutive cycles, and
+``link_out_valid``, ``link_out_data`` and ``link_in_ready`` have no meaning
+before the end of those cycles. The power-on reset, which is at least 16
+cycles long, is the usual place for them.
 
 Scan
 ----
@@ -267,10 +275,10 @@ For an input, the neighbour's clock to output, its wire and its clock skew
 against our mean arrival must fit in the budget. For an output, the wire,
 the neighbour's setup and its skew must fit. Every input of the block ends
 at a register next to its pin and every output starts at one, except that
-``host_req_ready`` and ``link_in_ready`` are also gated by the reset register
-and the crossing-bus stages sit in the spine. The ports were signed off with
-an ``sg13g2_buf_4`` driving every input and 10 fF on every output, so a
-weaker driver or a heavier load takes time from the neighbour's share.
+``host_req_ready`` is also gated by the reset register and the crossing-bus
+stages sit in the spine. The ports were signed off with an ``sg13g2_buf_4``
+driving every input and 10 fF on every output, so a weaker driver or a
+heavier load takes time from the neighbour's share.
 
 ==========================  ======  ==========================================================  ======  ======
 Neighbour                   Edge    Ports                                                       Input   Output
@@ -313,7 +321,8 @@ What each neighbour must meet:
   leaves exactly two cycles after it entered (bench run test=workload, 2
   cycles minimum and maximum). Each stage's ready comes from a register, so
   no combinational path crosses the block. The bus uses no partition
-  feedthrough.
+  feedthrough. It keeps its contents through a reset of ``markab`` and needs
+  the fabric's power-on condition given in section Reset.
 
 Partition abstract for reuse
 ----------------------------

@@ -25,9 +25,8 @@ so no output depends on an input of the same cycle. A ready or grant input may
 drive the enables of its own port's output registers. There are two
 exceptions, both given in the specification (section Port registers):
 
-* ``host_req_ready`` and ``link_in_ready`` are masked by the reset register
-  at the ``rst_n`` pin, so both are low from cycle E+1 of a reset (section
-  Reset).
+* ``host_req_ready`` is masked by the reset register at the ``rst_n`` pin,
+  so it is low from cycle E+1 of a reset (section Reset).
 * The crossing-bus stage registers sit in the spine, about 1.5 mm from the
   ``link_in_*`` and ``link_out_*`` pins.
 
@@ -255,10 +254,11 @@ been driven on the DFI) and no configuration read is pending.
 FLUSH_DELAY counts cycles in which a partial entry receives no host write. The
 entry becomes eligible for its read-modify-write between 3Q+1 and 4Q cycles
 after its last host write reached the write buffer, with Q = ceil(FLUSH_DELAY /
-4), and at once for a value of 0. The candidate reaches the scheduler port a
-few cycles later, so no test depends on the exact cycle of a flush. An entry
-whose timer runs across a change of the value expires between the lower bound
-of the smaller value and the upper bound of the larger.
+4), and at once for a value of 0. Q is that of the value in force when the
+last host write reached the buffer. An entry whose timer runs across a change
+of the value expires between the lower bound of the smaller value and the
+upper bound of the larger. The candidate reaches the scheduler port a few
+cycles later, so no test depends on the exact cycle of a flush.
 
 Error log
 ~~~~~~~~~
@@ -299,7 +299,7 @@ at the ports up to the cycle in which the read was taken, and can include
 later ones.
 
 A configuration write takes effect before the next request taken by the port,
-except as given above for FLUSH_DELAY.
+FLUSH_DELAY included.
 
 Scheduler port
 --------------
@@ -312,9 +312,9 @@ Bank b offers a write candidate on ``sch_wr_*[b]``. A candidate with
 asks for the write of a full burst. Every field of a candidate, ``urgent``
 included, stays unchanged from the cycle ``sch_wr_valid[b]`` rises until the
 candidate is granted. When ``sch_wr_valid[b]`` is low the address fields keep
-the last candidate's values (after power-on and before the first candidate of
-bank b they are undefined), and ``sch_wr_rmw[b]`` and ``sch_wr_urgent[b]`` are
-undefined.
+the last candidate's values, also across a reset (after power-on and before
+the first candidate of bank b they are undefined), and ``sch_wr_rmw[b]`` and
+``sch_wr_urgent[b]`` are undefined.
 
 A grant in cycle G (``sch_wgnt_valid`` with bank b) applies to the candidate on
 the port in cycle G, also when a new candidate loads the port register at the
@@ -335,10 +335,14 @@ RMW read (rmw 1)          no           counted, and DFI read data of this comman
 
 A poison burst has zero data and check bits equal to the address syndrome of
 each word XOR the poison pattern, for the burst address on the bank's port
-fields in cycle G (``{sch_wr_rank[b], b, sch_wr_row[b], sch_wr_col[b]}``). The
-address syndrome is omitted when CONTROL[1] is clear. The DRAM therefore never
-receives a valid-looking word that the block did not send. A grant that is not
-taken leaves the candidate on the port.
+fields in cycle G (``{sch_wr_rank[b], b, sch_wr_row[b], sch_wr_col[b]}``).
+The port fields carry the value that CONTROL[1] had when their candidate was
+offered, and the address syndrome is omitted when that value is clear. A
+poison burst is therefore encoded with the folding setting under which its
+burst was written, also after a reset has set CONTROL[1] back to 1, and it
+reads back uncorrectable once software restores that setting. The DRAM never
+receives a valid-looking word that the block did not send. A grant that is
+not taken leaves the candidate on the port.
 
 The urgent flag is set when the candidate's partition has fewer than four free
 entries or a read waits on the candidate. It is a hint, and the block relies
@@ -351,6 +355,9 @@ Reads are offered on ``sch_rd_*`` in the order in which the host port took
 them. A read stays on the port unchanged until ``sch_rd_ready`` is high, and an
 offered read is never withdrawn. After a read is taken, ``sch_rd_valid`` is low
 for at least one cycle, so the port offers at most one read every two cycles.
+While ``sch_rd_valid`` is low the address fields keep the last read's values,
+also across a reset (after power-on and before the first read they are
+undefined).
 
 ``sch_rgnt_valid`` issues the oldest read that the scheduler has taken and not
 yet issued. A read taken in the same cycle counts before the grant, so a read
@@ -422,8 +429,19 @@ Crossing bus
 The crossing bus is two skid-buffer stages, each with a registered ready. A
 transfer on ``link_in_*`` in cycle T appears on ``link_out_*`` in cycle T+2
 when ``link_out_ready`` has not stopped it. Under any back-pressure the order
-is kept and nothing is lost or repeated. The payload is not looked at. A reset
-empties both stages.
+is kept and nothing is lost or repeated. The payload is not looked at.
+
+``rst_n`` does not reach the stages, and ``link_in_ready`` depends only on
+their own occupancy. A reset of ``markab`` therefore neither closes nor
+empties the bus. Every transfer that the bus takes leaves once, in order,
+whatever ``rst_n`` does, with the same latency of two cycles.
+
+After power-on and after scan shift the stages hold unknown contents. The
+fabric must then hold ``link_in_valid`` low and ``link_out_ready`` high for
+at least four consecutive cycles, and ``link_out_valid``, ``link_out_data``
+and ``link_in_ready`` have no meaning before the end of those cycles. The
+power-on reset, which is at least 16 cycles long, is the usual place for
+them.
 
 Reset
 -----
@@ -431,19 +449,20 @@ Reset
 ``rst_n`` is synchronous and is registered at its pin. Let E be the first
 cycle in which it is low and R the first cycle in which it is high again.
 
-* From cycle E+1 ``host_req_ready`` and ``link_in_ready`` are low. From E+2
-  ``host_rsp_valid``, ``sch_wr_valid``, ``sch_rd_valid`` and ``link_out_valid``
-  are low as well.
+* From cycle E+1 ``host_req_ready`` is low. From E+2 ``host_rsp_valid``,
+  ``sch_wr_valid`` and ``sch_rd_valid`` are low as well.
 * Reset drops every buffered write, queued read and pending response, the
-  configuration, the counters, the error log and the crossing-bus contents.
-  Requests taken in cycle E or earlier belong to the dropped traffic, and so
-  does a read that the scheduler takes in E+1.
-* ``link_in_ready`` rises in cycle R+7. ``host_req_ready`` rises in R+7 or in
-  S+3, whichever is later, where S is the first cycle from R+1 on in which
-  ``sch_idle`` is high.
-* Until ``host_req_ready`` rises the block takes no host request, offers no
-  write candidate or read, and loads no new candidate into the address fields
-  of a candidate port. DFI read data and grants for work issued before the
+  configuration, the counters and the error log. Requests taken in cycle E or
+  earlier belong to the dropped traffic, and so does a read that the
+  scheduler takes in E+1.
+* ``host_req_ready`` rises in R+7 or in S+3, whichever is later, where S is
+  the first cycle from R+1 on in which ``sch_idle`` is high.
+* Until ``host_req_ready`` rises the block takes no host request and offers no
+  write candidate or read. From cycle E+1 until then it loads nothing into the
+  address fields of the write candidate ports (``sch_wr_rank``,
+  ``sch_wr_row``, ``sch_wr_col``) or the read port (``sch_rd_rank``,
+  ``sch_rd_bank``, ``sch_rd_row``, ``sch_rd_col``), so they keep the values
+  shown before the reset. DFI read data and grants for work issued before the
   reset are discarded or ignored as in the sections above.
 * A write granted in cycle E-1 or earlier still drives its burst with its data
   in G+7 and G+8. A write grant in cycle E or E+1 drives a burst in G+7 and
@@ -452,17 +471,18 @@ cycle in which it is low and R the first cycle in which it is high again.
   address fields held on the port, as above. So the DRAM content of a burst
   that had writes in the block at reset is its old content, the data of a
   drained entry or poison, and a testbench must write such a burst in full
-  before checking it again. Because no new candidate reaches the port fields
-  before ``host_req_ready`` rises, a grant that the scheduler meant for a
-  candidate from before the reset poisons only the address of a candidate
-  offered before the reset.
+  before checking it again. Because the port fields keep the candidate shown
+  before the reset, a grant that the scheduler meant for a candidate from
+  before the reset poisons only a burst that was offered before the reset.
 * Counting and logging of events before ``host_req_ready`` first rises after
   reset are free. From then on every event is counted and logged.
+* The crossing bus is not affected (section Crossing bus).
 
 ``rst_n`` may be low for a single cycle. At power-on it must be low for at
 least 16 cycles with every input defined and ``sch_wgnt_valid`` low, so that
 the pipelines that reset does not clear (grant capture, drain and DFI write
-registers) hold defined values.
+registers) hold defined values. The crossing bus has a power-on rule of its
+own (section Crossing bus).
 
 Where requests meet
 -------------------
@@ -509,11 +529,13 @@ Read-modify-write
 Fill words with errors
    A fill word that is single-bit is corrected, counted and logged. A fill word
    that is uncorrectable or an address fault is counted and logged. When any
-   word of the fill is an address fault, all four words count as bad, because a
-   read from the wrong row can leave a zero syndrome in some words. A stored
-   word is poisoned when it counts as bad and at least one of its bytes comes
-   from the fill. A poisoned word reads back with the poison pattern as syndrome
-   (class uncorrectable, status 10) and its data returned as stored. A
+   word of the fill is uncorrectable or an address fault, all four words count
+   as bad. A read from a wrong address can leave a zero syndrome in some words,
+   and a difference of several address bits mostly gives uncorrectable words
+   rather than address faults. A stored word is poisoned when it counts as bad
+   and at least one of its bytes comes from the fill. A poisoned word reads
+   back with the poison pattern as syndrome (class uncorrectable, status 10)
+   and its data returned as stored. A
    poisoned word that has taken one of the bit flips listed in the
    specification (Residual cases) is the exception, because a read corrects it
    wrongly and a fill writes it back as a valid word. A word that the host
@@ -644,8 +666,8 @@ of the relation is given by these rules:
   beats with zero byte enables are not forwarded.
 * The top holds half 0 of a fill until half 1 has been decoded and then sends
   both halves in consecutive cycles. ``fill_bad`` is set on all four words of a
-  fill with an address fault in any word. The partition takes a fill half in
-  every cycle that it arrives and never stalls it.
+  fill in which any word is uncorrectable or an address fault. The partition
+  takes a fill half in every cycle that it arrives and never stalls it.
 * ``cand_valid`` pulses once per candidate, at most once per cycle, and one
   bank can have candidates in consecutive cycles. The partition keeps at most
   two candidates per bank offered and not granted. A ``gnt_valid`` for a bank
@@ -663,7 +685,8 @@ of the relation is given by these rules:
 * ``cfg_fold_enable`` changes only before the first write beat after reset.
   The drain encodes with the partition's registered copy, which gives it the
   value on the pins in the cycle in which the grant is on ``gnt_*``.
-  ``cfg_flush_delay`` takes effect at the partition's next flush tick.
+  ``cfg_flush_delay`` takes effect in the cycle in which the partition samples
+  it.
 * ``reset_done`` follows the partition's own reset register through exactly
   one register. A partition's outputs can show pre-reset values until three
   cycles after ``rst_n`` falls at the top port. The top therefore ignores
