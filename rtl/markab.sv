@@ -154,6 +154,7 @@ module markab
   // CONFIGURATION
   logic        correction_enable;
   logic        fold_enable;
+  logic        drain_fold;
   logic [7:0]  flush_delay;
   logic        inject_write;
   logic [7:0]  inject_value;
@@ -534,6 +535,16 @@ module markab
     .read_word           (log_word)
   );
 
+  // FOLDING FOR THE DRAINS
+  // Held while the top is in reset and never reset, so that a write granted in
+  // the first cycles of a reset drains under the folding its burst was written
+  // with, and not under the value that reset sets.
+  always_ff @(posedge clk) begin
+    if (rst_n_port) begin
+      drain_fold <= fold_enable;
+    end
+  end
+
   // CROSSING BUS
   logic                link_middle_valid;
   logic [135:0]        link_middle_data;
@@ -570,7 +581,7 @@ module markab
     .clk             (clk),
     .rst_n           (partition_rst_n[0]),
     .reset_done      (reset_done[0]),
-    .cfg_fold_enable (fold_enable),
+    .cfg_fold_enable (drain_fold),
     .cfg_flush_delay (flush_delay),
     .req_valid       (req_valid[0]),
     .req_read        (req_read[0]),
@@ -607,7 +618,7 @@ module markab
     .clk             (clk),
     .rst_n           (partition_rst_n[1]),
     .reset_done      (reset_done[1]),
-    .cfg_fold_enable (fold_enable),
+    .cfg_fold_enable (drain_fold),
     .cfg_flush_delay (flush_delay),
     .req_valid       (req_valid[1]),
     .req_read        (req_read[1]),
@@ -644,7 +655,7 @@ module markab
     .clk             (clk),
     .rst_n           (partition_rst_n[2]),
     .reset_done      (reset_done[2]),
-    .cfg_fold_enable (fold_enable),
+    .cfg_fold_enable (drain_fold),
     .cfg_flush_delay (flush_delay),
     .req_valid       (req_valid[2]),
     .req_read        (req_read[2]),
@@ -681,7 +692,7 @@ module markab
     .clk             (clk),
     .rst_n           (partition_rst_n[3]),
     .reset_done      (reset_done[3]),
-    .cfg_fold_enable (fold_enable),
+    .cfg_fold_enable (drain_fold),
     .cfg_flush_delay (flush_delay),
     .req_valid       (req_valid[3]),
     .req_read        (req_read[3]),
