@@ -309,8 +309,10 @@ Review of the architecture changes
      - ``host_req_ready`` and ``link_in_ready`` were still high in E+1, and a
        transfer taken then was lost to the reset.
      - minor
-     - Both are masked by the top's reset register next to the pin, a stated
-       exception to outputs starting at a register. The valid outputs to the
+     - Both were masked by the top's reset register, a stated exception to
+       outputs starting at a register. ``host_req_ready`` still is. The
+       crossing bus is now outside the block's reset (row A12), so
+       ``link_in_ready`` comes from its register alone. The valid outputs to the
        scheduler are not masked, because a take or grant in E+1 belongs to
        the dropped traffic.
      - bench run test=reset
@@ -432,3 +434,60 @@ changes. The review found one fault, in the documents.
        earlier extraction, state the miss of the single fill register, and
        show the input budget as unconfirmed until a flat run on the copies.
      - flat timing check of the next top-level layout run
+
+Review of the port fixes
+------------------------
+
+Five changes at the ports were reviewed against the specification, the
+interface note and the RTL: the flush tick cut to a new FLUSH_DELAY, the
+candidate and read port fields held while the top is in reset, every fill
+word bad when any word is uncorrectable, the CONTROL[1] of a poison burst
+stored with its candidate, and the crossing bus outside the block's reset.
+The review worked each change cycle by cycle in a scratch testbench on the
+RTL before and after: FLUSH_DELAY changes from 0 and from 255 to 1 with the
+beat 1 to 81 cycles later, grants in E, E+1, E+2 and later, fills with every
+mix of word classes, a bank whose port was never loaded, and the crossing
+bus with traffic in every cycle across resets of one and five cycles, with
+and without back-pressure. It ran the four-state reset check on the RTL,
+which passed. It found one serious fault, of the same kind as the poison
+fix, and three faults in the documents.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - A11
+     - Folding off, a partial write whose RMW fill is uncorrectable, so word
+       0 is poisoned, and an address syndrome of 0x0F in word 0. The write
+       candidate is granted in E+1 of a one-cycle reset. The partition's
+       drain took the top's CONTROL[1] of G+1, which reset had set to 1, and
+       word 0 reached the DRAM with check bits that read clean with folding
+       off.
+     - serious
+     - The partitions' drains take CONTROL[1] from a top register that is
+       not reset and holds its value while the top's reset register is low.
+     - bench run test=reset
+   * - A12
+     - The crossing bus is now outside the block's reset, and row A7 still
+       said that ``link_in_ready`` is masked by the reset register.
+     - minor
+     - Row A7 amended. The stages' power-on rule is in the interface note.
+     - bench run test=link, test=reset; four-state reset check
+   * - A13
+     - The specification said that reset reaches every valid bit, which the
+       crossing bus's no longer are.
+     - minor
+     - The crossing bus is named as the exception.
+     - specification text
+   * - A14
+     - The new flops (the stored CONTROL[1] of eight banks and of the grant
+       capture, and the drains' copy) change the top's flop count and chain
+       lengths given in the specification.
+     - minor
+     - The figures are taken from the new layout run.
+     - floorplan check, scan shift check

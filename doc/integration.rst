@@ -213,10 +213,10 @@ R+7 or S+3         ``host_req_ready`` high, whichever is later
 =================  ============================================================================
 
 A write granted before E still drives its burst on the DFI seven and eight
-cycles after its grant. A grant in E or E+1 drives a burst whose content is
-not specified, and a grant from E+2 until the first candidate after reset
-drives a poison burst for the address held on the scheduler port. Until
-``host_req_ready`` rises the block takes no host request and offers no write
+cycles after its grant. A grant in E or E+1 drives a burst whose data is not
+specified, encoded with the folding setting of before the reset, and a grant
+from E+2 until the first candidate after reset drives a poison burst for the
+address held on the scheduler port. Until ``host_req_ready`` rises the block takes no host request and offers no write
 candidate or read to the scheduler.
 
 ``sch_idle`` must be high only when the scheduler holds no taken command and

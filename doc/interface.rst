@@ -466,7 +466,9 @@ cycle in which it is low and R the first cycle in which it is high again.
   reset are discarded or ignored as in the sections above.
 * A write granted in cycle E-1 or earlier still drives its burst with its data
   in G+7 and G+8. A write grant in cycle E or E+1 drives a burst in G+7 and
-  G+8 whose content is not specified. A write grant from E+2 until the first
+  G+8 whose data is not specified. Its check bits are formed with the folding
+  setting of before the reset, so a poisoned word in it still reads back
+  uncorrectable. A write grant from E+2 until the first
   candidate after reset finds no candidate and drives a poison burst for the
   address fields held on the port, as above. So the DRAM content of a burst
   that had writes in the block at reset is its old content, the data of a
