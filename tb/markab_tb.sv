@@ -212,6 +212,7 @@ module markab_tb;
   int          response_resume;
   logic [7:0]  next_tag;
   int          request_sequence;
+  int          request_cycle;     // cycle in which the port took the latest request
   int          host_stall_cycles;
 
   // EXPECTED RESPONSES
@@ -306,6 +307,7 @@ module markab_tb;
   logic [7:0]   previous_taken;
   logic [7:0]   previous_taken_last;
   logic [7:0]   previous_fields_defined;
+  logic [7:0]   port_fold;        // CONTROL[1] when the candidate on the port of bank b was offered
   logic         previous_read_valid;
   logic         previous_read_ready;
   logic [24:0]  previous_read_burst;
@@ -372,9 +374,6 @@ module markab_tb;
   bit          zero_power_up;
   bit          garbage_bursts[bit [24:0]];
 
-  // Set when an address fault in one word of a fill makes every word of the fill bad, not just that word.
-  localparam bit FILL_ADDRESS_FAULT_SPOILS_BURST = 1;
-
   // GOLDEN MEMORY
   logic [255:0] golden[bit [24:0]];
   bit           golden_unknown[bit [24:0]];
@@ -391,6 +390,7 @@ module markab_tb;
     logic [24:0] burst;
     bit          taken;
     bit          either;
+    logic        fold;
   } write_expect_t;
   write_expect_t write_expects[$];
   write_expect_t write_current;
@@ -408,7 +408,7 @@ module markab_tb;
   bit counting_on;
   int counting_since;
   bit ready_risen;
-  bit link_ready_risen;
+  bit powering_on;
   int idle_after_reset;
   int host_opens;
 
@@ -416,7 +416,7 @@ module markab_tb;
   typedef struct {
     logic [135:0] data;
     int           cycle;
-    bit           dirty_ahead;
+    bit           held;
   } link_item_t;
   link_item_t   link_items[$];
   bit           link_enabled;
@@ -735,10 +735,8 @@ module markab_tb;
     logic [287:0] raw;
     decoded_t     decoded[4];
     logic [3:0]   bad;
-    bit           address_fault;
     int           when;
     raw = '0;
-    address_fault = 0;
     for (int s = 0; s < 4; s++) begin
       raw[72*s +: 72] = item.stored[72*item.order[2*s +: 2] +: 72] ^ item.flips[72*s +: 72];
       if (item.replace[s])
@@ -768,10 +766,10 @@ module markab_tb;
       end
       if (decoded[s].word_class == CLASS_UNCORRECTABLE || decoded[s].word_class == CLASS_ADDRESS)
         bad[s] = 1'b1;
-      if (decoded[s].word_class == CLASS_ADDRESS)
-        address_fault = 1;
     end
-    if (address_fault && FILL_ADDRESS_FAULT_SPOILS_BURST)
+
+    // A read from a wrong address can leave some words clean, so one bad word spoils the whole fill.
+    if (bad != 4'h0)
       bad = 4'hF;
     if (trace)
       $display("trace %0d: classes %0d %0d %0d %0d", cycle, decoded[0].word_class, decoded[1].word_class,
@@ -829,7 +827,7 @@ module markab_tb;
     // Poison burst form
     poison_form = 1;
     for (int w = 0; w < 4; w++) begin
-      folded_part = address_part(2'(w), burst, model_fold);
+      folded_part = address_part(2'(w), burst, expected.fold);
       delta[w] = check[w] ^ folded_part ^ POISON;
       if (data[w] !== 64'h0)
         poison_form = 0;
@@ -844,7 +842,7 @@ module markab_tb;
     // Data form
     data_form = 1;
     for (int w = 0; w < 4; w++)
-      delta[w] = check[w] ^ check_bits(data[w], 2'(w), burst, model_fold);
+      delta[w] = check[w] ^ check_bits(data[w], 2'(w), burst, expected.fold);
     data_inject = inject_must || (inject_may && (delta[0] ^ inject) inside {8'h00, POISON});
     data_older = !data_inject && older != 0 && (delta[0] ^ older) inside {8'h00, POISON};
     if (data_inject)
@@ -1033,8 +1031,6 @@ module markab_tb;
       forget(write_current.burst);
     fill_bad.delete();
     written_since_reset.delete();
-    link_items.delete();
-    link_stalled = 0;
     model_correct = 1'b1;
     model_fold = 1'b1;
     fold_locked = 0;
@@ -1089,7 +1085,6 @@ module markab_tb;
         reset_dropped = 0;
         counting_on = 0;
         ready_risen = 0;
-        link_ready_risen = 0;
         offers_allowed = 0;
         idle_after_reset = -1;
       end
@@ -1105,14 +1100,13 @@ module markab_tb;
       if ($isunknown({host_req_ready, host_rsp_valid, sch_wr_valid, sch_rd_valid, link_in_ready, link_out_valid,
                       dfi_wrdata_en_p0, dfi_wrdata_en_p1}))
         fail("a control output is unknown");
-      if (reset_start > 0 && cycle >= reset_start + 1 && (in_reset || cycle == reset_end)
-          && (host_req_ready || link_in_ready))
-        fail("host_req_ready or link_in_ready is high during reset");
+      if (reset_start > 0 && cycle >= reset_start + 1 && (in_reset || cycle == reset_end) && host_req_ready)
+        fail("host_req_ready is high during reset");
       if (reset_start > 0 && cycle >= reset_start + 2 && (in_reset || cycle == reset_end)
-          && (host_rsp_valid || sch_wr_valid != 0 || sch_rd_valid || link_out_valid))
+          && (host_rsp_valid || sch_wr_valid != 0 || sch_rd_valid))
         fail("outputs are not at their reset values during reset");
 
-      // The ports open in R+7, and the host port not before three cycles after sch_idle was high.
+      // The host port opens in R+7 at the earliest, and not before three cycles after sch_idle was high.
       if (!in_reset && idle_after_reset < 0 && cycle > reset_end && sch_idle === 1'b1)
         idle_after_reset = cycle;
       host_opens = reset_end + 7;
@@ -1124,29 +1118,21 @@ module markab_tb;
                          cycle, reset_end + 7));
         else if (host_req_ready !== 1'b1 && idle_after_reset >= 0 && cycle == host_opens)
           fail($sformatf("host_req_ready is not up in cycle %0d, R+7 or three cycles after sch_idle", cycle));
-        if (sch_wr_valid != 8'h00 || sch_rd_valid === 1'b1)
+        if ((sch_wr_valid != 8'h00 || sch_rd_valid === 1'b1) && cycle >= reset_start + 2)
           fail("an offer to the scheduler before host_req_ready rose after reset");
-      end
-      if (!in_reset && !link_ready_risen) begin
-        if (link_in_ready === 1'b1 && cycle != reset_end + 7)
-          fail($sformatf("link_in_ready rises in cycle %0d, not in R+7 = %0d", cycle, reset_end + 7));
-        else if (link_in_ready !== 1'b1 && cycle == reset_end + 7)
-          fail("link_in_ready is not up in R+7");
       end
       if (!in_reset && host_req_ready === 1'b1 && !ready_risen) begin
         ready_risen = 1;
         counting_on = 1;
         counting_since = cycle;
       end
-      if (!in_reset && link_in_ready === 1'b1)
-        link_ready_risen = 1;
     end
   endfunction
 
   function automatic void monitor_link();
     link_item_t item;
     int         latency;
-    bit         dirty;
+    int         skipped;
     if (!checks_on)
       return;
     if (link_out_ready !== 1'b1)
@@ -1155,18 +1141,27 @@ module markab_tb;
       if (link_out_valid !== 1'b1 || link_out_data !== link_stalled_data)
         fail("link_out changed while stalled");
     end
+    // Two cycles of link_out_ready high empty both skid registers, so a transfer taken after four
+    // such cycles runs through in two cycles unless link_out_ready falls before it leaves.
     if (link_in_valid && link_in_ready === 1'b1) begin
-      dirty = 0;
-      foreach (link_items[i])
-        if (link_items[i].dirty_ahead || last_link_ready_low >= link_items[i].cycle)
-          dirty = 1;
       item.data = link_in_data;
       item.cycle = cycle;
-      item.dirty_ahead = dirty;
+      item.held = last_link_ready_low >= cycle - 4;
       link_items.push_back(item);
       link_busy = 0;
     end
     if (link_out_valid === 1'b1 && link_out_ready) begin
+      // A transfer that arrives ahead of older ones means that those were lost, and the queue
+      // resumes behind it so that one loss is reported once.
+      skipped = 0;
+      while (skipped < link_items.size() && link_items[skipped].data !== link_out_data)
+        skipped++;
+      if (skipped > 0 && skipped < link_items.size()) begin
+        fail($sformatf("link_out carries the transfer taken in cycle %0d, expected first the %0d taken from cycle %0d on",
+                       link_items[skipped].cycle, skipped, link_items[0].cycle));
+        repeat (skipped)
+          void'(link_items.pop_front());
+      end
       if (link_items.size() == 0) begin
         fail($sformatf("link_out transfer %h with nothing sent", link_out_data));
       end else begin
@@ -1177,7 +1172,7 @@ module markab_tb;
           fail($sformatf("link_out carries %h, expected %h sent in cycle %0d", link_out_data, item.data, item.cycle));
         if (latency < 2)
           fail($sformatf("link transfer took %0d cycles", latency));
-        if (!item.dirty_ahead && last_link_ready_low < item.cycle) begin
+        if (!item.held && last_link_ready_low < item.cycle) begin
           link_clean++;
           if (latency != 2)
             fail($sformatf("link transfer from cycle %0d took %0d cycles with link_out_ready high", item.cycle, latency));
@@ -1188,7 +1183,7 @@ module markab_tb;
         end
       end
     end
-    link_stalled = link_out_valid === 1'b1 && link_out_ready !== 1'b1 && !(in_reset && cycle >= reset_start + 1);
+    link_stalled = link_out_valid === 1'b1 && link_out_ready !== 1'b1;
     link_stalled_data = link_out_data;
   endfunction
 
@@ -1264,12 +1259,17 @@ module markab_tb;
                  || sch_wr_col[6*b +: 6] !== previous_col[6*b +: 6])
           fail($sformatf("candidate of bank %0d changed without a grant", b));
       end
-      if (!reset_window && sch_wr_valid[b] !== 1'b1 && previous_fields_defined[b]
+      // Reset loads nothing into the fields, so this holds through every reset too.
+      if (sch_wr_valid[b] !== 1'b1 && previous_fields_defined[b]
           && (sch_wr_rank[b] !== previous_rank[b] || sch_wr_row[15*b +: 15] !== previous_row[15*b +: 15]
               || sch_wr_col[6*b +: 6] !== previous_col[6*b +: 6]))
-        fail($sformatf("address fields of bank %0d changed while it offered no candidate", b));
-      if (sch_wr_valid[b] === 1'b1)
+        fail($sformatf("address fields of bank %0d changed to burst %07h while it offered no candidate, expected them to keep burst %07h%s",
+                       b, burst, {previous_rank[b], 3'(b), previous_row[15*b +: 15], previous_col[6*b +: 6]},
+                       in_reset || cycle < reset_end + 8 ? " through the reset" : ""));
+      if (sch_wr_valid[b] === 1'b1) begin
         previous_fields_defined[b] = 1'b1;
+        port_fold[b] = model_fold;
+      end
       if (!reset_window && sch_wr_valid[b] === 1'b1 && (!previous_valid[b] || previous_taken[b])
           && !written_since_reset.exists(burst))
         fail($sformatf("bank %0d offers burst %07h, which no write since reset has touched", b, burst));
@@ -1322,7 +1322,8 @@ module markab_tb;
         count_unordered(REG_COUNT_IGNORED_GRANT, cycle);
       if (!sch_wgnt_rmw) begin
         write_expects.push_back('{grant_cycle: cycle, burst: burst, taken: taken,
-                                  either: reset_start > 0 && cycle >= reset_start && cycle <= reset_start + 1});
+                                  either: reset_start > 0 && cycle >= reset_start && cycle <= reset_start + 1,
+                                  fold: taken ? model_fold : port_fold[bank]});
       end else begin
         phy_issue(taken ? ISSUE_RMW : ISSUE_DISCARD, burst, -1, in_reset);
       end
@@ -1429,6 +1430,7 @@ module markab_tb;
     if (!(host_req_valid && host_req_ready === 1'b1))
       return;
     host_busy = 0;
+    request_cycle = cycle;
     response.kind = RESPONSE_READ;
     response.tag = host_req_tag;
     response.position = request_sequence;
@@ -1892,7 +1894,7 @@ module markab_tb;
   endfunction
 
   function automatic void drive_link();
-    if (!link_busy && link_enabled && rst_n === 1'b1 && chance(link_valid_percent)) begin
+    if (!link_busy && link_enabled && !powering_on && chance(link_valid_percent)) begin
       link_in_valid = 1'b1;
       link_in_data = {32'(link_sequence), random64(), random64()[39:0]};
       link_sequence++;
@@ -1901,7 +1903,7 @@ module markab_tb;
       link_in_valid = 1'b0;
       link_in_data = {random64(), random64(), 8'(random_below(256))};
     end
-    link_out_ready = chance(link_ready_percent);
+    link_out_ready = chance(link_ready_percent) | powering_on;
   endfunction
 
   // REQUESTS
@@ -2179,6 +2181,7 @@ module markab_tb;
     host_gap = 0;
     next_tag = 8'h00;
     request_sequence = 0;
+    request_cycle = 0;
     host_stall_cycles = 0;
     response_head = 0;
     response_tail = 0;
@@ -2206,6 +2209,7 @@ module markab_tb;
     prompt_reads = 0;
     previous_taken_last = 8'h00;
     previous_fields_defined = 8'h00;
+    port_fold = 8'hFF;
     for (int b = 0; b < 8; b++) begin
       last_write_bank_cycle[b] = -100;
       pending_peak_last[b] = 0;
@@ -2240,7 +2244,7 @@ module markab_tb;
     counting_on = 0;
     counting_since = 0;
     ready_risen = 0;
-    link_ready_risen = 0;
+    powering_on = 0;
     idle_after_reset = -1;
     host_opens = 0;
     link_busy = 0;
@@ -2290,9 +2294,13 @@ module markab_tb;
   endfunction
 
   // Power-on reset is held for 20 cycles with no grant, as the pipelines that reset does not clear need.
+  // The crossing bus is not reset, so it is emptied with link_in_valid low and link_out_ready high
+  // meanwhile, and its outputs count only from the end of the reset.
   task automatic power_on();
+    powering_on = 1;
     rst_n = 1'b0;
     step(20);
+    powering_on = 0;
     rst_n = 1'b1;
     step(2);
   endtask
@@ -2313,6 +2321,10 @@ module markab_tb;
       5, 6, 7, 8: return 16'(random_below(65536));
       default:    return 16'hFFFF;
     endcase
+  endfunction
+
+  function automatic logic [24:0] port_burst(int bank);
+    return {sch_wr_rank[bank], 3'(bank), sch_wr_row[15*bank +: 15], sch_wr_col[6*bank +: 6]};
   endfunction
 
   task automatic wait_candidate(int bank, logic rmw, int limit = 2000);
@@ -2411,13 +2423,8 @@ module markab_tb;
   endfunction
 
   task automatic set_flush_delay(int value);
-    int previous;
-    previous = int'(model_flush_delay);
     config_write(REG_FLUSH_DELAY, 32'(value));
     wait_sent();
-    // The partition changes its tick period at its next tick, so entries allocated from here on
-    // see only the new value.
-    step((previous + 3) / 4 + 8);
   endtask
 
   function automatic void expect_urgent(int value, int last_cycle);
@@ -2644,6 +2651,42 @@ module markab_tb;
     for (int b = 0; b < 8; b++)
       offer_floor[b] = 0;
     set_flush_delay(32);
+  endtask
+
+  // A partial beat to a new burst right behind a change of FLUSH_DELAY to 1 must be offered within
+  // the bound for Q = 1, whatever count the old value left on the partition's tick timer. The bound
+  // is 4Q = 4 cycles from the write buffer to eligibility plus 10 cycles from the host port to the
+  // entry table and on to sch_wr_*, the take-to-offer time of an idle block with a FLUSH_DELAY of 0.
+  // The previous value runs for settle cycles first, so that an old period would be well under way.
+  localparam int FLUSH_ONE_LIMIT = 4 + 10;
+
+  task automatic flush_change_case(int previous, int settle, int gap);
+    logic [24:0] burst;
+    int          bank;
+    int          taken;
+    set_flush_delay(previous);
+    step(settle);
+    burst = random_burst(-1);
+    bank = int'(bank_of(burst));
+    config_write(REG_FLUSH_DELAY, 32'd1);
+    if (gap > 0) begin
+      wait_sent();
+      step(gap - 1);
+    end
+    write_beat(burst, 1'b0, random128(), 16'h0F0F);
+    wait_sent();
+    taken = request_cycle;
+    while (!(sch_wr_valid[bank] === 1'b1 && sch_wr_rmw[bank] === 1'b1 && port_burst(bank) === burst)) begin
+      if (cycle > taken + FLUSH_ONE_LIMIT) begin
+        fail($sformatf("partial write of burst %07h taken in cycle %0d just after FLUSH_DELAY went from %0d to 1: no RMW candidate on bank %0d by cycle %0d, expected one within %0d cycles",
+                       burst, taken, previous, bank, cycle, FLUSH_ONE_LIMIT));
+        break;
+      end
+      step();
+    end
+    if (cycle <= taken + FLUSH_ONE_LIMIT)
+      $display("flush delay 1 after %0d: candidate %0d cycles after its write", previous, cycle - taken);
+    wait_drained();
   endtask
 
   // The read that waits on a partial entry is the only reason for it to be eligible, so its RMW
@@ -2959,7 +3002,14 @@ module markab_tb;
   // RMW
   task automatic run_rmw();
     logic [24:0] burst;
+    logic [24:0] other;
     logic [24:0] pool[$];
+    decoded_t    decoded;
+
+    // FLUSH_DELAY set to 1 from 0 and from 255 just ahead of a partial write
+    flush_change_case(0, 24, 0);
+    flush_change_case(255, 8, 2);
+    set_flush_delay(32);
 
     // A single-bit fill error while correction is disabled
     config_write(REG_CONTROL, 32'h2);
@@ -2996,14 +3046,15 @@ module markab_tb;
     expect_poisoned(burst, 4'b0000);
     read_expect(burst, STATUS_CLEAN);
 
-    // An uncorrectable fill word that gives fill bytes (data bits 0 and 3 give syndrome 0x09)
+    // An uncorrectable fill word spoils every word that takes fill bytes (data bits 0 and 3 give
+    // syndrome 0x09)
     burst = random_burst(3);
     write_burst(burst, random256());
     wait_drained();
     fill_faults.push_back(flip_fault(0, 0, 0, 3));
     write_beat(burst, 1'b0, random128(), 16'h000F);
     wait_drained();
-    expect_poisoned(burst, 4'b0001);
+    expect_poisoned(burst, 4'b1111);
     read_expect(burst, STATUS_UNCORRECTABLE);
 
     // A double flip that names an address bit (data bits 1 and 2 give 0x06, a column of word 0)
@@ -3013,7 +3064,7 @@ module markab_tb;
     fill_faults.push_back(flip_fault(0, 1, 0, 2));
     write_beat(burst, 1'b0, random128(), 16'h000F);
     wait_drained();
-    expect_poisoned(burst, FILL_ADDRESS_FAULT_SPOILS_BURST ? 4'b1111 : 4'b0001);
+    expect_poisoned(burst, 4'b1111);
     read_expect(burst, STATUS_UNCORRECTABLE);
 
     // A fill from the wrong row
@@ -3026,11 +3077,40 @@ module markab_tb;
     expect_poisoned(burst, 4'b1011);
     read_expect(burst, STATUS_UNCORRECTABLE);
 
-    // A beat written in full over poisoned words clears them
+    // A beat written in full over poisoned words clears them, and the poison in the fill spoils the
+    // clean word that it brings
     write_beat(burst, 1'b0, random128(), 16'hFFFF);
     wait_drained();
-    expect_poisoned(burst, 4'b1000);
+    expect_poisoned(burst, 4'b1100);
     read_expect(burst, STATUS_UNCORRECTABLE);
+    wait_drained();
+
+    // A fill from another bank, row and column (difference 0x800042) leaves word 2 clean and the
+    // other words uncorrectable, none of them an address fault. Word 2 must be poisoned as well, and
+    // the burst reads uncorrectable until every word has been written again.
+    burst = random_burst(1);
+    other = burst ^ 25'h0800042;
+    write_burst(burst, random256());
+    write_burst(other, random256());
+    wait_drained();
+    for (int w = 0; w < 4; w++) begin
+      decoded = decode_word(dram_word(other, 2'(w)), 2'(w), burst, model_fold);
+      if ((decoded.word_class == CLASS_CLEAN) != (w == 2) || decoded.word_class == CLASS_ADDRESS)
+        fail($sformatf("bench: word %0d of burst %07h read for %07h has class %0d", w, other, burst, decoded.word_class));
+    end
+    fill_faults.push_back(address_fault(25'h0800042));
+    write_beat(burst, 1'b0, random128(), 16'h000F);
+    wait_drained();
+    decoded = decode_word(dram_word(burst, 2'd2), 2'd2, burst, model_fold);
+    if (decoded.syndrome != POISON)
+      fail($sformatf("fill of burst %07h from burst %07h: word 2 was clean in the fill and has syndrome %02h, expected poison %02h because the other fill words are uncorrectable",
+                     burst, other, decoded.syndrome, POISON));
+    expect_poisoned(burst, 4'b1111);
+    write_beat(burst, 1'b0, random128(), 16'hFFFF);
+    write_beat(burst, 1'b1, random128(), 16'hFF00);
+    read_expect(burst, STATUS_UNCORRECTABLE);
+    write_burst(burst, random256());
+    read_expect(burst, STATUS_CLEAN);
     wait_drained();
 
     // Every entry of the partitions that drained poison is used again by full writes
@@ -3547,7 +3627,7 @@ module markab_tb;
     fill_faults.push_back(flip_fault(0, 0, 0, 3));
     write_beat(bursts[7], 1'b0, random128(), 16'h000F);
     wait_drained();
-    expect_poisoned(bursts[7], 4'b0001);
+    expect_poisoned(bursts[7], 4'b1111);
     read_expect(bursts[7], STATUS_UNCORRECTABLE);
 
     // Reset returns every register to its reset value and unlocks folding
@@ -3571,6 +3651,93 @@ module markab_tb;
   endtask
 
   // RESET
+  // The crossing bus stops sending, and every transfer it took must have left.
+  task automatic link_drained(int reset_cycle);
+    link_valid_percent = 0;
+    link_ready_percent = 100;
+    step(8);
+    if (link_items.size() > 0)
+      fail($sformatf("%0d crossing-bus transfers, the oldest taken in cycle %0d, never left after the reset in cycle %0d, expected each to leave once, in order",
+                     link_items.size(), link_items[0].cycle, reset_cycle));
+    link_valid_percent = 20;
+    link_ready_percent = 80;
+  endtask
+
+  // Bank b holds three full bursts, so one candidate is behind the shown one. A one-cycle reset
+  // comes just before a grant of the shown candidate, so the grant arrives in E+1. The port fields
+  // must keep the shown candidate. The crossing bus runs full with link_out_ready high throughout.
+  task automatic reset_before_grant(int bank);
+    logic [24:0] shown;
+    int          reset_cycle;
+    sched_write_hold[bank] = 1'b1;
+    for (int i = 0; i < 3; i++)
+      write_burst(random_burst(bank), random256());
+    wait_sent();
+    wait_candidate(bank, 1'b0);
+    link_valid_percent = 100;
+    link_ready_percent = 100;
+    step(12);
+    shown = port_burst(bank);
+    reset_cycle = cycle;
+    push_action(ACTION_WRITE_TAKE, bank, 0, reset_cycle + 1);
+    apply_reset(1);
+    sched_write_hold[bank] = 1'b0;
+    step();
+    if (last_write_grant != reset_cycle + 1)
+      fail("bench: no write grant in the cycle after the reset");
+    wait_counting();
+    step(2);
+    if (sch_wr_valid[bank] !== 1'b1 && port_burst(bank) !== shown)
+      fail($sformatf("bank %0d shows burst %07h after a grant in the cycle after the reset in cycle %0d, expected burst %07h that it offered before",
+                     bank, port_burst(bank), reset_cycle, shown));
+    link_drained(reset_cycle);
+  endtask
+
+  // With folding off, a burst whose word 0 has the poison pattern as address syndrome is offered,
+  // and a one-cycle reset comes before its grant. The stale grant in E+4 must drive poison encoded
+  // with folding off, as the burst was offered, although reset has turned folding on again.
+  // Encoded with folding on, word 0 would read clean once software turns folding off again. The
+  // crossing bus runs full with link_out_ready low from before the reset until after it.
+  task automatic stale_poison_without_folding(int bank);
+    logic [24:0] burst;
+    decoded_t    decoded;
+    int          reset_cycle;
+    config_write(REG_CONTROL, 32'h1);
+    do
+      burst = random_burst(bank);
+    while (address_syndrome(2'd0, burst) != POISON);
+    sched_write_hold[bank] = 1'b1;
+    write_burst(burst, random256());
+    wait_sent();
+    wait_candidate(bank, 1'b0);
+    link_valid_percent = 100;
+    link_ready_percent = 0;
+    step(4);
+    reset_cycle = cycle;
+    apply_reset(1);
+    step(2);
+    push_action(ACTION_WRITE_ANY, bank, 0, reset_cycle + 4);
+    step(2);
+    if (last_write_grant != reset_cycle + 4)
+      fail("bench: no write grant in the fourth cycle after the reset");
+    link_ready_percent = 100;
+    sched_write_hold[bank] = 1'b0;
+    wait_counting();
+    config_write(REG_CONTROL, 32'h1);
+    wait_drained();
+    decoded = decode_word(dram_word(burst, 2'd0), 2'd0, burst, 1'b0);
+    if (decoded.syndrome != POISON)
+      fail($sformatf("stale grant after the reset in cycle %0d poisoned burst %07h with word 0 syndrome %02h under folding off, expected the poison pattern %02h",
+                     reset_cycle, burst, decoded.syndrome, POISON));
+    read_expect(burst, STATUS_UNCORRECTABLE);
+    write_beat(burst, 1'b0, random128(), 16'hFF00);
+    write_beat(burst, 1'b1, random128(), 16'hFFFF);
+    read_expect(burst, STATUS_UNCORRECTABLE);
+    wait_drained();
+    expect_poisoned(burst, 4'b0001);
+    link_drained(reset_cycle);
+  endtask
+
   task automatic run_reset();
     logic [24:0] earlier[$];
     logic [24:0] later[$];
@@ -3686,6 +3853,10 @@ module markab_tb;
     wait_drained();
     step(40);
     check_counters();
+
+    // Grants just after a one-cycle reset, with the crossing bus full
+    reset_before_grant(3);
+    stale_poison_without_folding(6);
   endtask
 
   // LINK
