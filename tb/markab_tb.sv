@@ -311,6 +311,7 @@ module markab_tb;
   logic         previous_read_valid;
   logic         previous_read_ready;
   logic [24:0]  previous_read_burst;
+  bit           read_fields_defined;
   bit           offers_allowed;
   bit           written_since_reset[bit [24:0]];
   int           grant_count;
@@ -1282,6 +1283,12 @@ module markab_tb;
     if (!reset_window && previous_read_valid && !previous_read_ready
         && (sch_rd_valid !== 1'b1 || read_burst !== previous_read_burst))
       fail("offered read changed or withdrawn before sch_rd_ready");
+    // The read port loads its fields only with a new offer, so they also hold through every reset.
+    if (sch_rd_valid !== 1'b1 && read_fields_defined && read_burst !== previous_read_burst)
+      fail($sformatf("read port fields changed to burst %07h while no read was offered, expected them to keep burst %07h%s",
+                     read_burst, previous_read_burst, in_reset || cycle < reset_end + 8 ? " through the reset" : ""));
+    if (sch_rd_valid === 1'b1)
+      read_fields_defined = 1;
     if (sch_rd_valid === 1'b1 && sch_rd_ready) begin
       if (reads_waiting.size() == 0) begin
         fail($sformatf("read of burst %07h offered with no host read waiting", read_burst));
@@ -2202,6 +2209,7 @@ module markab_tb;
     previous_read_valid = 0;
     previous_read_ready = 0;
     previous_read_burst = '0;
+    read_fields_defined = 0;
     offers_allowed = 0;
     grant_count = 0;
     fresh_grants = 0;
@@ -3738,6 +3746,116 @@ module markab_tb;
     link_drained(reset_cycle);
   endtask
 
+  // With folding off, a burst whose word 0 has the poison pattern as address syndrome takes a
+  // partial write that leaves word 0 to the fill, and every fill word is uncorrectable, so word 0 is
+  // poisoned. A one-cycle reset comes as the write candidate appears, and the grant arrives in E+1,
+  // the cycle at whose end reset sets CONTROL[1] back to 1. The drain must encode word 0 without
+  // the address part, because under folding on it would read clean once folding is off again.
+  task automatic poisoned_drain_after_reset(int bank);
+    logic [24:0] burst;
+    fault_t      fault;
+    decoded_t    decoded;
+    int          reset_cycle;
+    int          start;
+    config_write(REG_CONTROL, 32'h1);
+    set_flush_delay(8);
+    if (model_fold !== 1'b0)
+      fail("bench: folding is locked on");
+    do
+      burst = random_burst(bank);
+    while (address_syndrome(2'd0, burst) != POISON);
+
+    // Every fill word uncorrectable
+    fault = no_fault();
+    for (int w = 0; w < 4; w++)
+      fault.flips[72*w + 64 +: 8] = POISON;
+    fill_faults.push_back(fault);
+
+    // RMW granted, write candidate held
+    sched_write_hold[bank] = 1'b1;
+    write_beat(burst, 1'b0, random128(), 16'hFF00);
+    write_beat(burst, 1'b1, random128(), 16'hFFFF);
+    wait_sent();
+    wait_candidate(bank, 1'b1);
+    sched_write_hold[bank] = 1'b0;
+    start = cycle;
+    while (sch_wr_valid[bank] === 1'b1 && sch_wr_rmw[bank] === 1'b1 && cycle - start < 100)
+      step();
+    if (sch_wr_valid[bank] === 1'b1)
+      fail("bench: RMW candidate not granted");
+    sched_write_hold[bank] = 1'b1;
+    wait_candidate(bank, 1'b0);
+
+    // Write grant in E+1
+    reset_cycle = cycle;
+    push_action(ACTION_WRITE_TAKE, bank, 0, reset_cycle + 1);
+    apply_reset(1);
+    sched_write_hold[bank] = 1'b0;
+    step();
+    if (last_write_grant != reset_cycle + 1)
+      fail("bench: no write grant in the cycle after the reset");
+
+    // Word 0 in G+7
+    step(reset_cycle + 8 - cycle);
+    decoded = decode_word({dfi_wrdata_ecc_p0, dfi_wrdata_p0}, 2'd0, burst, 1'b0);
+    if (dfi_wrdata_en_p0 !== 1'b1 || decoded.syndrome != POISON)
+      fail($sformatf("write of poisoned burst %07h granted in the cycle after the reset in cycle %0d: word 0 on the DFI has syndrome %02h under folding off, expected the poison pattern %02h",
+                     burst, reset_cycle, decoded.syndrome, POISON));
+    wait_counting();
+    config_write(REG_CONTROL, 32'h1);
+    read_expect(burst, STATUS_UNCORRECTABLE);
+    wait_responses();
+  endtask
+
+  // A read is offered and held, with a second read cleared behind it. The scheduler takes the
+  // offered read in cycle E of a one-cycle reset (take 0) or in E+1 (take 1). With take 0 the port
+  // is empty in E+1 while the second read is ready, and it must not load. The fields must show the
+  // held read until the first read after the host port reopens.
+  task automatic read_port_through_reset(int take);
+    logic [24:0] shown;
+    logic [24:0] fields;
+    int          reset_cycle;
+    int          start;
+    sched_ready_percent = 0;
+    read_burst(random_burst(-1));
+    read_burst(random_burst(-1));
+    wait_sent();
+    start = cycle;
+    while (sch_rd_valid !== 1'b1 && cycle - start < 200)
+      step();
+    if (sch_rd_valid !== 1'b1)
+      fail("bench: no read offered before the reset");
+    step(6);
+    shown = {sch_rd_rank, sch_rd_bank, sch_rd_row, sch_rd_col};
+
+    // Take in E or E+1
+    reset_cycle = cycle;
+    rst_n = 1'b0;
+    sch_rd_ready = take == 0;
+    step();
+    rst_n = 1'b1;
+    sch_rd_ready = take == 1;
+    step();
+    sched_ready_percent = 100;
+    read_burst(random_burst(-1));
+
+    // Held fields up to the first offer after reset
+    while (sch_rd_valid !== 1'b1) begin
+      fields = {sch_rd_rank, sch_rd_bank, sch_rd_row, sch_rd_col};
+      if (fields !== shown) begin
+        fail($sformatf("read port shows burst %07h in cycle %0d with no read offered after the reset in cycle %0d, expected burst %07h that it offered before",
+                       fields, cycle, reset_cycle, shown));
+        break;
+      end
+      if (cycle - reset_cycle > 400) begin
+        fail($sformatf("no read offered by cycle %0d after the reset in cycle %0d", cycle, reset_cycle));
+        break;
+      end
+      step();
+    end
+    wait_responses();
+  endtask
+
   task automatic run_reset();
     logic [24:0] earlier[$];
     logic [24:0] later[$];
@@ -3857,6 +3975,12 @@ module markab_tb;
     // Grants just after a one-cycle reset, with the crossing bus full
     reset_before_grant(3);
     stale_poison_without_folding(6);
+    phy_latency = 12;
+    poisoned_drain_after_reset(1);
+
+    // The read port through a one-cycle reset
+    read_port_through_reset(0);
+    read_port_through_reset(1);
   endtask
 
   // LINK
