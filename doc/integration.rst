@@ -246,8 +246,8 @@ file.
 ==========================  ==========================  ================================
 Chains                      Flops per chain             Source
 ==========================  ==========================  ================================
-6 in each partition         976 to 977 (5,861 in all)   floorplan check, closing run
-9 at the top level          1,063 to 1,064 (9,574)      floorplan check, closing run
+6 in each partition         976 to 977 (5,861 in all)   floorplan check, layout run 13
+9 at the top level          1,064 to 1,065 (9,584)      floorplan check, layout run 13
 ==========================  ==========================  ================================
 
 Shift runs at 25 MHz in the ``shift`` mode, where ``scan_en`` is held high
