@@ -334,7 +334,9 @@ module markab_tb;
   int           pending_peak_last[8];    // peak of the partition's bound since the bank's last grant
   int           pending_peak_before[8];  // and since the grant before it
   int           urgent_expected[8];      // -1 open, else the flag that new candidates of bank b show
-  int           offer_floor[8];          // no new candidate on bank b before this cycle
+  bit           offers_barred[8];        // bank b must offer no new candidate
+  int           flush_floor_cycles;      // 3Q + 1 while taken partial writes are timed, else 0
+  int           flush_floor[bit [24:0]]; // no candidate of the burst before this cycle
   int           urgent_until;            // last cycle in which urgent_expected holds
   int           urgent_checks;
   int           urgent_seen;
@@ -1393,9 +1395,12 @@ module markab_tb;
                cycle, b, burst, sch_wr_rmw[b], sch_wr_urgent[b], waits, pending_peak_before[b]);
     if ($isunknown({sch_wr_rmw[b], sch_wr_urgent[b]}))
       fail($sformatf("candidate of bank %0d has an unknown rmw or urgent flag", b));
-    if (cycle < offer_floor[b])
-      fail($sformatf("bank %0d offers burst %07h in cycle %0d, before its flush delay allows (cycle %0d)",
-                     b, burst, cycle, offer_floor[b]));
+    if (offers_barred[b])
+      fail($sformatf("bank %0d offers burst %07h in cycle %0d while the read taken before its write is held unissued",
+                     b, burst, cycle));
+    if (flush_floor.exists(burst) && cycle < flush_floor[burst])
+      fail($sformatf("bank %0d offers burst %07h in cycle %0d, %0d cycles after its last write was taken, earlier than 3Q + 1 = %0d",
+                     b, burst, cycle, cycle - (flush_floor[burst] - flush_floor_cycles), flush_floor_cycles));
     if (urgent_expected[b] >= 0 && cycle <= urgent_until) begin
       urgent_checks++;
       if (sch_wr_urgent[b] !== 1'(urgent_expected[b]))
@@ -1472,6 +1477,8 @@ module markab_tb;
           written_since_reset[burst] = 1;
           if (host_req_be != 16'h0)
             set_pending(burst, (pending_beats.exists(burst) ? pending_beats[burst] : 0) + 1);
+          if (host_req_be != 16'h0 && flush_floor_cycles > 0)
+            flush_floor[burst] = cycle + flush_floor_cycles;
           if (offer_waits_on && host_req_addr[4] && host_req_be == 16'hFFFF)
             offers_before[burst] = offers[burst[23:21]];
           if (measure_writes) begin
@@ -2223,13 +2230,14 @@ module markab_tb;
       pending_peak_last[b] = 0;
       pending_peak_before[b] = 0;
       urgent_expected[b] = -1;
-      offer_floor[b] = 0;
+      offers_barred[b] = 0;
       offers[b] = 0;
       first_offer[b] = 0;
     end
     offer_waits_on = 0;
     offer_wait_max = 0;
     offer_waits_seen = 0;
+    flush_floor_cycles = 0;
     for (int p = 0; p < 4; p++) begin
       partition_pending[p] = 0;
       partition_reads[p] = 0;
@@ -2465,24 +2473,78 @@ module markab_tb;
   // allocates next.
 
   // All entries at once wait for a read taken before their write, and none may be offered until
-  // the reads are issued.
-  task automatic recorded_read_sweep(int partition);
-    logic [24:0] burst;
+  // the reads are issued. Each write follows its own read at once, which the lookup resolves by
+  // its bypass of the read just decided. With apart, all reads go first, so that every write finds
+  // its read in the read ring, in every slot.
+  task automatic recorded_read_sweep(int partition, bit apart);
+    logic [24:0] bursts[$];
     sched_write_hold = 8'hFF;
     sched_read_hold = 1;
-    offer_floor[partition] = 32'h7FFF_FFFF;
-    offer_floor[partition + 4] = 32'h7FFF_FFFF;
+    offers_barred[partition] = 1;
+    offers_barred[partition + 4] = 1;
     for (int i = 0; i < WRITE_BUFFER_DEPTH; i++) begin
-      burst = random_burst(i % 2 == 0 ? partition : partition + 4);
-      read_burst(burst);
-      write_burst(burst, random256());
+      bursts.push_back(random_burst(i % 2 == 0 ? partition : partition + 4));
+      read_burst(bursts[i]);
+      if (!apart)
+        write_burst(bursts[i], random256());
     end
+    if (apart)
+      foreach (bursts[i])
+        write_burst(bursts[i], random256());
     wait_sent();
     step(30);
-    offer_floor[partition] = 0;
-    offer_floor[partition + 4] = 0;
+    offers_barred[partition] = 0;
+    offers_barred[partition + 4] = 0;
     sched_write_hold = 8'h00;
     sched_read_hold = 0;
+    wait_drained();
+  endtask
+
+  // Every read slot of every partition holds a read that waits on an entry from 16 up, so that
+  // the slot clears only on a grant whose entry number has bit 4 set. The other bank of each
+  // partition holds 16 ungranted bursts, which keep the lower entries in use. Each round writes
+  // eight bursts per partition and reads each behind its write, which fills the 32 places of the
+  // read-address queue, and four rounds pass through the 32 slots.
+  localparam int BLOCKED_READ_LIMIT = 1000;
+
+  task automatic upper_entry_reads();
+    logic [24:0] bursts[$];
+    int          first_read[4];
+    int          start;
+    int          partition;
+    sched_write_hold = 8'hFF;
+    for (int i = 0; i < 4 * (WRITE_BUFFER_DEPTH / 2); i++)
+      write_burst(random_burst(4 + i % 4), random256());
+    wait_sent();
+    for (int round = 0; round < 4; round++) begin
+      bursts.delete();
+      for (int p = 0; p < 4; p++)
+        first_read[p] = partition_reads[p];
+      for (int i = 0; i < 4 * 8; i++) begin
+        bursts.push_back(random_burst(i % 4));
+        write_burst(bursts[i], random256());
+        read_burst(bursts[i]);
+      end
+      wait_sent();
+      step(8);
+      sched_write_hold[3:0] = 4'h0;
+      start = cycle;
+      while (response_head != response_tail) begin
+        if (cycle - start > BLOCKED_READ_LIMIT) begin
+          partition = int'(responses[response_head].burst[22:21]);
+          for (int i = 0; i < bursts.size(); i++)
+            if (bursts[i] == responses[response_head].burst)
+              fail($sformatf("read of burst %07h in read slot %0d of partition %0d, which waits on an entry from 16 up, is unanswered %0d cycles after the grants of its write were released",
+                             bursts[i], (first_read[partition] + i / 4) % READ_QUEUE_DEPTH, partition,
+                             BLOCKED_READ_LIMIT));
+          dump_state();
+          end_run();
+        end
+        step();
+      end
+      sched_write_hold[3:0] = 4'hF;
+    end
+    sched_write_hold = 8'h00;
     wait_drained();
   endtask
 
@@ -2645,33 +2707,98 @@ module markab_tb;
   endtask
 
   // No partial entry may be offered earlier than 3Q + 1 cycles after its last write, with
-  // Q = ceil(FLUSH_DELAY / 4). The partitions hold 28 entries each, so none is nearly full.
+  // Q = ceil(FLUSH_DELAY / 4) = 64. Each burst is timed from the take of its own write. First 28
+  // partial entries per partition take entries 0 to 27, so no partition is nearly full.
+  localparam int FLUSH_FLOOR_CYCLES = 3 * 64 + 1;
+
   task automatic flush_floor_sweep();
-    int start;
     set_flush_delay(255);
-    start = cycle;
-    for (int b = 0; b < 8; b++)
-      offer_floor[b] = start + 3 * 64 + 3;
+    flush_floor_cycles = FLUSH_FLOOR_CYCLES;
     for (int i = 0; i < 4 * (WRITE_BUFFER_DEPTH - 4); i++)
       write_beat(random_burst(i % 8), 1'(random_below(2)), random128(), partial_enables());
     wait_sent();
     wait_drained();
-    for (int b = 0; b < 8; b++)
-      offer_floor[b] = 0;
+
+    // Entries 28 to 31 are allocated only while 28 others are in use, so their partial writes
+    // find the partition nearly full. Banks 0 to 3 each hold two ungranted full bursts, which
+    // keeps them from picking these entries, and four grants to the fillers in the other bank of
+    // each partition end the nearly full state long before the writes can expire.
+    flush_floor_cycles = 0;
+    sched_write_hold = 8'hFF;
+    for (int i = 0; i < 4 * 2; i++)
+      write_burst(random_burst(i % 4), random256());
+    for (int i = 0; i < 4 * (WRITE_BUFFER_DEPTH - 6); i++)
+      write_burst(random_burst(4 + i % 4), random256());
+    wait_sent();
+    flush_floor_cycles = FLUSH_FLOOR_CYCLES;
+    for (int i = 0; i < 4 * 4; i++)
+      write_beat(random_burst(i % 4), 1'(random_below(2)), random128(), partial_enables());
+    wait_sent();
+    step(8);
+    for (int i = 0; i < 4 * 4; i++)
+      push_action(ACTION_WRITE_TAKE, 4 + i % 4);
+    wait_actions();
+    step(4);
+    sched_write_hold = 8'h00;
+    wait_drained();
+    flush_floor_cycles = 0;
+    flush_floor.delete();
     set_flush_delay(32);
+  endtask
+
+  // Take-to-offer time of an idle block with a FLUSH_DELAY of 0: req_* in A+2, six partition
+  // registers (input, decide, entry, eligibility, pick, cand_*) and two more to sch_wr_*
+  localparam int FLUSH_OFFER_CYCLES = 10;
+
+  // Cycles from the take of a write to the RMW candidate of its burst, or -1 past the limit
+  task automatic time_rmw_offer(logic [24:0] burst, int taken, int limit, output int delay);
+    int bank;
+    bank = int'(bank_of(burst));
+    delay = -1;
+    while (cycle <= taken + limit) begin
+      if (sch_wr_valid[bank] === 1'b1 && sch_wr_rmw[bank] === 1'b1 && port_burst(bank) === burst) begin
+        delay = cycle - taken;
+        return;
+      end
+      step();
+    end
+  endtask
+
+  // A FLUSH_DELAY of 0 makes a partial entry eligible at once, so on an idle block its RMW
+  // candidate must reach the port within FLUSH_OFFER_CYCLES of the take, in every bank.
+  task automatic flush_zero_sweep();
+    logic [24:0] burst;
+    int          delay;
+    int          slowest;
+    set_flush_delay(0);
+    slowest = 0;
+    for (int b = 0; b < 8; b++) begin
+      burst = random_burst(b);
+      write_beat(burst, 1'(b % 2), random128(), 16'h0FF0);
+      wait_sent();
+      time_rmw_offer(burst, request_cycle, FLUSH_OFFER_CYCLES, delay);
+      if (delay < 0)
+        fail($sformatf("partial write of burst %07h taken in cycle %0d with FLUSH_DELAY at 0: no RMW candidate on bank %0d by cycle %0d, expected one at once, within %0d cycles",
+                       burst, request_cycle, b, cycle, FLUSH_OFFER_CYCLES));
+      else if (delay > slowest)
+        slowest = delay;
+      wait_drained();
+    end
+    if (slowest > 0)
+      $display("flush delay 0: candidates at most %0d cycles after their writes", slowest);
   endtask
 
   // A partial beat to a new burst right behind a change of FLUSH_DELAY to 1 must be offered within
   // the bound for Q = 1, whatever count the old value left on the partition's tick timer. The bound
-  // is 4Q = 4 cycles from the write buffer to eligibility plus 10 cycles from the host port to the
-  // entry table and on to sch_wr_*, the take-to-offer time of an idle block with a FLUSH_DELAY of 0.
+  // is 4Q = 4 cycles from the write buffer to eligibility plus FLUSH_OFFER_CYCLES.
   // The previous value runs for settle cycles first, so that an old period would be well under way.
-  localparam int FLUSH_ONE_LIMIT = 4 + 10;
+  localparam int FLUSH_ONE_LIMIT = 4 + FLUSH_OFFER_CYCLES;
 
   task automatic flush_change_case(int previous, int settle, int gap);
     logic [24:0] burst;
     int          bank;
     int          taken;
+    int          delay;
     set_flush_delay(previous);
     step(settle);
     burst = random_burst(-1);
@@ -2684,16 +2811,12 @@ module markab_tb;
     write_beat(burst, 1'b0, random128(), 16'h0F0F);
     wait_sent();
     taken = request_cycle;
-    while (!(sch_wr_valid[bank] === 1'b1 && sch_wr_rmw[bank] === 1'b1 && port_burst(bank) === burst)) begin
-      if (cycle > taken + FLUSH_ONE_LIMIT) begin
-        fail($sformatf("partial write of burst %07h taken in cycle %0d just after FLUSH_DELAY went from %0d to 1: no RMW candidate on bank %0d by cycle %0d, expected one within %0d cycles",
-                       burst, taken, previous, bank, cycle, FLUSH_ONE_LIMIT));
-        break;
-      end
-      step();
-    end
-    if (cycle <= taken + FLUSH_ONE_LIMIT)
-      $display("flush delay 1 after %0d: candidate %0d cycles after its write", previous, cycle - taken);
+    time_rmw_offer(burst, taken, FLUSH_ONE_LIMIT, delay);
+    if (delay < 0)
+      fail($sformatf("partial write of burst %07h taken in cycle %0d just after FLUSH_DELAY went from %0d to 1: no RMW candidate on bank %0d by cycle %0d, expected one within %0d cycles",
+                     burst, taken, previous, bank, cycle, FLUSH_ONE_LIMIT));
+    else
+      $display("flush delay 1 after %0d: candidate %0d cycles after its write", previous, delay);
     wait_drained();
   endtask
 
@@ -2905,12 +3028,15 @@ module markab_tb;
     sched_grant_percent = 100;
     sched_read_percent = 100;
 
-    // Every entry of every partition behind a read and behind an older entry of its burst
+    // Every entry of every partition behind a read and behind an older entry of its burst, and a
+    // read behind an upper entry in every read slot
     for (int partition = 0; partition < 4; partition++) begin
-      recorded_read_sweep(partition);
+      recorded_read_sweep(partition, 0);
+      recorded_read_sweep(partition, 1);
       older_entry_waves(partition, 0);
       older_entry_waves(partition, 1);
     end
+    upper_entry_reads();
 
     // Counterexamples of the protocol models
     protocol_cases();
@@ -3014,7 +3140,9 @@ module markab_tb;
     logic [24:0] pool[$];
     decoded_t    decoded;
 
-    // FLUSH_DELAY set to 1 from 0 and from 255 just ahead of a partial write
+    // A partial write in every bank with FLUSH_DELAY at 0, then FLUSH_DELAY set to 1 from 0 and
+    // from 255 just ahead of a partial write
+    flush_zero_sweep();
     flush_change_case(0, 24, 0);
     flush_change_case(255, 8, 2);
     set_flush_delay(32);
@@ -3161,6 +3289,33 @@ module markab_tb;
   endtask
 
   // GRANTS
+  // A write grant with nothing to grant drives poison for the fields on the bank's port, with the
+  // address part of the folding setting under which the bank's last candidate was offered.
+  task automatic empty_grant_sweep();
+    logic [24:0] burst;
+    decoded_t    decoded;
+    string       setting;
+    wait_drained();
+    for (int b = 0; b < 8; b++)
+      push_action(ACTION_WRITE_EMPTY, b);
+    wait_actions();
+    wait_drained();
+    for (int b = 0; b < 8; b++) begin
+      burst = port_burst(b);
+      if (port_fold[b])
+        setting = "on";
+      else
+        setting = "off";
+      for (int w = 0; w < 4; w++) begin
+        decoded = decode_word(dram_word(burst, 2'(w)), 2'(w), burst, port_fold[b]);
+        if (decoded.syndrome != POISON)
+          fail($sformatf("poison burst of bank %0d for burst %07h: word %0d has syndrome %02h under folding %s, the setting of its offer, expected the poison pattern %02h",
+                         b, burst, w, decoded.syndrome, setting, POISON));
+      end
+      read_expect(burst, STATUS_UNCORRECTABLE);
+    end
+  endtask
+
   task automatic run_grants();
     logic [24:0] burst;
     int          urgent_cycles;
@@ -3236,11 +3391,11 @@ module markab_tb;
     read_expect(burst, STATUS_UNCORRECTABLE);
     wait_drained();
 
-    // Write grant with nothing to grant: poison for the fields left on the port
-    push_action(ACTION_WRITE_EMPTY, 3);
-    wait_actions();
-    wait_drained();
-    read_expect({sch_wr_rank[3], 3'd3, sch_wr_row[45 +: 15], sch_wr_col[18 +: 6]}, STATUS_UNCORRECTABLE);
+    // Write grants with nothing to grant on every bank: poison for the fields left on the port,
+    // encoded with folding on as each bank's last candidate was offered
+    for (int b = 0; b < 8; b++)
+      write_burst(random_burst(b), random256());
+    empty_grant_sweep();
 
     // Read grant with nothing to grant
     push_action(ACTION_READ_EMPTY, 0);
@@ -3623,20 +3778,15 @@ module markab_tb;
     config_expect(REG_LOG_COUNT, 32'd8);
     check_counters();
 
-    // Poison with folding disabled, from write grants with nothing to grant and from a bad fill
-    // word (data bits 0 and 3 give syndrome 0x09)
-    wait_drained();
-    for (int b = 0; b < 8; b += 3) begin
-      push_action(ACTION_WRITE_EMPTY, b);
-      wait_actions();
-      step(4);
-    end
+    // Poison with folding disabled, from a bad fill word (data bits 0 and 3 give syndrome 0x09)
+    // and from write grants with nothing to grant on every bank
     wait_drained();
     fill_faults.push_back(flip_fault(0, 0, 0, 3));
     write_beat(bursts[7], 1'b0, random128(), 16'h000F);
     wait_drained();
     expect_poisoned(bursts[7], 4'b1111);
     read_expect(bursts[7], STATUS_UNCORRECTABLE);
+    empty_grant_sweep();
 
     // Reset returns every register to its reset value and unlocks folding
     wait_drained();
