@@ -257,8 +257,11 @@ after its last host write reached the write buffer, with Q = ceil(FLUSH_DELAY /
 4), and at once for a value of 0. Q is that of the value in force when the
 last host write reached the buffer. An entry whose timer runs across a change
 of the value expires between the lower bound of the smaller value and the
-upper bound of the larger. The candidate reaches the scheduler port a few
-cycles later, so no test depends on the exact cycle of a flush.
+upper bound of the larger. On an idle block, a partial write beat that the
+port takes in cycle A to a burst without an entry is offered on ``sch_wr_*``
+by cycle A+10 with FLUSH_DELAY at 0, and by A+10+4Q otherwise. Under other
+traffic the candidate can wait longer for its bank, so no other test depends
+on the exact cycle of a flush.
 
 Error log
 ~~~~~~~~~
