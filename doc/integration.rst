@@ -12,9 +12,13 @@ the channel between the partitions.
 The ports and their behaviour are specified in the interface note (Markab-ECC
 interface), and the floorplan and its derivation in the specification
 (Markab-ECC specification, sections Floorplan and Sizes and margins). The
-figures below come from release 1.0: the top level's layout run 12 with the
-partition's layout run 10, which it contains, and the sign-off of both
-levels that ran on them from a clean checkout (the closing run). Where a
+figures below come from the top level's layout run 13 with the partition's
+layout run 11, which it contains, built from commit d94d801, and from the
+sign-off of both levels that ran on that layout from a clean checkout (the
+sign-off run). Release 1.0 was built from the earlier layout, top-level run
+12 with partition run 10 (run record Release 1.0), and predates the fixes at
+the ports. The project's flat timing check and scan shift check have not yet
+run on layout run 13, so their figures are still release 1.0's. Where a
 figure comes from elsewhere, its row says so.
 
 Outline and layers
@@ -26,12 +30,12 @@ frozen at RTL freeze.
 ============================  ===========================  =====================================
 Item                          Figure                       Source
 ============================  ===========================  =====================================
-die                           4,558.56 x 2,279.34 um       closing run
-die area                      10.391 mm2                   closing run
-core (rows)                   4,548.96 x 2,271.78 um       closing run
-partition outline             1,637.28 x 1,092.42 um       closing run, partition
-partition core                1,627.68 x 1,084.86 um       closing run, partition
-channel between partitions    50 um                        floorplan check, closing run
+die                           4,558.56 x 2,279.34 um       sign-off run
+die area                      10.391 mm2                   sign-off run
+core (rows)                   4,548.96 x 2,271.78 um       sign-off run
+partition outline             1,637.28 x 1,092.42 um       sign-off run, partition
+partition core                1,627.68 x 1,084.86 um       sign-off run, partition
+channel between partitions    50 um                        floorplan check, layout run 13
 ============================  ===========================  =====================================
 
 The block uses every metal layer of the kit, and it leaves none free above
@@ -51,7 +55,7 @@ TopMetal2   supply straps over the whole die, the block's supply pins       no
 ==========  ==============================================================  ===================
 
 Sign-off found no signal wire above TopMetal1, and the top level routed
-150,069 um of signal wire on TopMetal1. The top level's abstract (``make
+155,406 um of signal wire on TopMetal1. The top level's abstract (``make
 handoff``) blocks every layer over the whole outline, so the chip must use
 TopMetal2 over the block only to join our supply straps.
 
@@ -76,7 +80,9 @@ when the interfaces along an edge are out of order, when ``clk`` is more than
 away from the spine. ``make pin-tables-fails`` moves ``link_in_valid`` to the
 east edge in a copy of the DEF and checks that the script reports it and
 writes nothing. The present tables were made from the final DEF of layout
-run 12 and the abstract of partition layout run 10.
+run 12 and the abstract of partition layout run 10. Layout run 13 and the
+abstract of partition layout run 11 have every pin on the same layer at the
+same position, so the tables hold for them too.
 
 Positions are pin centres in um from the die's lower left corner, along x on
 the north and south edges and along y on the west and east edges. Pins are
@@ -108,35 +114,35 @@ TopMetal2 where the two cross.
 =============================================  ==================  ===========================================
 Figure                                         Value               Source
 =============================================  ==================  ===========================================
-block power, workload, typical corner          119.6 mW            closing run (estimate)
-of which the four partitions                   4 x 15.35 mW        closing run, partition
-leakage, top level without partitions          0.014 mW            closing run
-clock tree, top level without partitions       9.80 mW             closing run
-workload energy, 33,240 ns                     3,975.7 nJ          closing run (estimate)
-IR drop, top level, VDD                        0.097% (1.16 mV)               closing run (estimate)
-IR drop, top level, VSS                        0.084% (1.01 mV)               closing run (estimate)
-IR drop, partition, VDD                        0.051% (0.61 mV)               closing run, partition
-IR drop, partition, VSS                        0.039% (0.47 mV)               closing run, partition
+block power, workload, typical corner          117.1 mW            sign-off run (estimate)
+of which the four partitions                   4 x 14.68 mW        sign-off run, partition
+leakage, top level without partitions          0.014 mW            sign-off run
+clock tree, top level without partitions       9.91 mW             sign-off run
+workload energy, 33,240 ns                     3,891.6 nJ          sign-off run (estimate)
+IR drop, top level, VDD                        0.109% (1.30 mV)    sign-off run (estimate)
+IR drop, top level, VSS                        0.080% (0.96 mV)    sign-off run (estimate)
+IR drop, partition, VDD                        0.035% (0.42 mV)    sign-off run, partition
+IR drop, partition, VSS                        0.029% (0.35 mV)    sign-off run, partition
 =============================================  ==================  ===========================================
 
 The power figure comes from the testbench's sustained workload (bench run
 test=workload) at one 128-bit beat per cycle in each direction. Its activity
 was recorded without cell delays, so glitch power is left out. The top
-level counts each partition at the 15.35 mW of the partition's own run, so
-the total is an estimate. At 1.2 V it is about 100 mA.
+level counts each partition at the 14.68 mW of the partition's own run, so
+the total is an estimate. At 1.2 V it is about 98 mA.
 
 The specification's static IR-drop limit of 3% per rail is split between our
 levels, because their drops add. The top level has 1.5%, from its TopMetal2
 pins to the partition supply pins, and each partition has 1.5% inside it.
 Both levels were measured with an ideal supply at their supply pins. The top
 level's analysis takes the partitions' power from their own run, so its
-figure is an estimate as well. Together the two levels use 0.147% of the 3%.
+figure is an estimate as well. Together the two levels use 0.144% of the 3%.
 
 The drop in the chip's grid up to our straps, and along each strap from the
 point where the chip feeds it, comes on top of these figures. The
 specification's split leaves no share of the 3% to the chip. If the chip
 holds the whole path from its supply to our cells to 3% per rail, its share
-is what our levels leave, 2.85% on the present figures, and the chip's
+is what our levels leave, 2.86% on the present figures, and the chip's
 budget must state it.
 
 Clock
@@ -153,25 +159,25 @@ from the ``clk`` pin. The chip's tree must therefore balance its registers at
 our ports against the arrival at our ``clk`` pin plus the insertion delay
 below. Skew between a neighbour's register and our mean arrival counts
 against the neighbour's share of the budget. Note that our tree's delay
-changes by a factor of 2.4 between the slow and fast corners, which the
+changes by a factor of 2.3 between the slow and fast corners, which the
 chip's own tree will not match exactly.
 
-=========================================================  ========  ========  ========  =========================
+=========================================================  ========  ========  ========  ===============================
 Insertion delay, ``clk`` pin to registers (mean)           Slow      Typical   Fast      Source
-=========================================================  ========  ========  ========  =========================
-top level's registers                                      2.248 ns  1.416 ns  0.952 ns  closing run, clocks check
-all registers of both levels                               2.196 ns  n/a       0.949 ns  closing run, flat timing
-partition registers, from the partition's own ``clk`` pin  1.362 ns  0.863 ns  0.586 ns  closing run, partition
-=========================================================  ========  ========  ========  =========================
+=========================================================  ========  ========  ========  ===============================
+top level's registers                                      2.282 ns  1.443 ns  0.977 ns  sign-off run, clocks check
+all registers of both levels                               2.196 ns  n/a       0.949 ns  release 1.0, flat timing
+partition registers, from the partition's own ``clk`` pin  1.334 ns  0.835 ns  0.560 ns  sign-off run, partition
+=========================================================  ========  ========  ========  ===============================
 
-=======================================================  ===================  ========  ===================  =========================
+=======================================================  ===================  ========  ===================  ===============================
 Skew at port registers                                   Slow                 Typical   Fast                 Source
-=======================================================  ===================  ========  ===================  =========================
-top level, 1,640 port registers, farthest from the mean  0.142 ns             0.078 ns  0.051 ns             closing run, clocks check
-partition, 545 port registers, farthest from the mean    0.087 ns             0.047 ns  0.030 ns             closing run, partition
-partition means against the top's, four placements       -0.113 to -0.049 ns  n/a       -0.027 to +0.011 ns  closing run, flat timing
-partition port registers, farthest from the flat mean    0.138 to 0.149 ns    n/a       0.030 to 0.050 ns    closing run, flat timing
-=======================================================  ===================  ========  ===================  =========================
+=======================================================  ===================  ========  ===================  ===============================
+top level, 1,648 port registers, farthest from the mean  0.210 ns             0.166 ns  0.134 ns             sign-off run, clocks check
+partition, 545 port registers, farthest from the mean    0.098 ns             0.049 ns  0.028 ns             sign-off run, partition
+partition means against the top's, four placements       -0.113 to -0.049 ns  n/a       -0.027 to +0.011 ns  release 1.0, flat timing
+partition port registers, farthest from the flat mean    0.138 to 0.149 ns    n/a       0.030 to 0.050 ns    release 1.0, flat timing
+=======================================================  ===================  ========  ===================  ===============================
 
 Each partition's clock pin is delayed by buffers until the partition's mean
 register arrival, which the partition's views step records, meets the top
@@ -179,10 +185,11 @@ level's mean, because the tree builder balances a block's clock pin by the
 latest insertion delay of its timing view.
 
 Sign-off's limit for the skew at port registers is 0.5 ns in mission mode.
-The clock slew at the top level's registers is at most 80 ps at the typical
-corner against the limit of 150 ps (closing run). The flat
-check holds the partitions' port registers within 0.5 ns of the top's mean
-in mission mode and 1.2 ns in shift.
+The clock slew at the top level's registers is at most 142 ps at the typical
+corner against the limit of 150 ps (sign-off run, at
+``u_host_intake.sent_burst[22]``). The flat check holds the partitions' port
+registers within 0.5 ns of the top's mean in mission mode and 1.2 ns in
+shift.
 
 Our constraints set each budget against the register whose clock arrival is
 nearest the mean, through a helper of the sign-off command that the SDC
@@ -252,9 +259,10 @@ Chains                      Flops per chain             Source
 
 Shift runs at 25 MHz in the ``shift`` mode, where ``scan_en`` is held high
 and every port has 40% of the 40 ns period (16 ns) as input and output delay.
-Sign-off met shift setup by 20.3 ns at the slow corner and hold by
-0.079 ns at the fast corner (closing run). The scan shift check shifted 64
-bits through every chain of the closing layout and passed.
+Sign-off met shift setup by 20.4 ns at the slow corner and hold by
+0.086 ns at the fast corner (sign-off run). The scan shift check shifted 64
+bits through every chain of release 1.0's layout and passed. It has not yet
+run on layout run 13.
 
 Both sign-off modes hold ``scan_en`` constant, so no path from it is timed
 there. The layout gives it a buffer tree to every scan flop and clock gate
@@ -295,12 +303,13 @@ fabric, crossing bus out    east    ``link_out_ready`` in, ``link_out_valid``,  
                                     ``link_out_data`` out
 ==========================  ======  ==========================================================  ======  ======
 
-Sign-off met every budget at all three corners (closing run). The narrowest
-port paths are the crossing bus's, ``link_out_data[97]`` with +0.203 ns of
-setup slack and ``link_in_data[62]`` with +0.204 ns at the slow corner, and
-the narrowest hold is at the DFI read inputs, +0.079 ns at the fast corner
-(``dfi_rddata_w0[31]``). The narrowest hold at an output is
-``dfi_wrdata_p1[12]``, +0.188 ns at the fast corner. In shift every port has
+Sign-off met every budget at all three corners (sign-off run). The
+narrowest port paths are the crossing bus's, ``link_out_data[132]`` with
++0.169 ns of setup slack and ``link_in_data[116]`` with +0.432 ns at the slow
+corner. The narrowest hold is at the host request inputs, +0.086 ns at the
+fast corner (``host_req_wdata[61]``), and the DFI read inputs follow at
++0.088 ns (``dfi_rddata_w1[45]``). The narrowest hold at an output is
+``sch_wr_col[30]``, +0.212 ns at the fast corner. In shift every port has
 16 ns.
 
 What each neighbour must meet:
@@ -317,7 +326,8 @@ What each neighbour must meet:
   section Throughput).
 * The fabric drives ``link_in_*`` at the west edge within 4.1 ns and takes
   ``link_out_*`` at the east edge within 3.75 ns. The two register stages
-  are ours, in the spine about 1.5 mm from each edge, and every transfer
+  are ours, the west one in the channel about 1.5 mm from the west edge and
+  the east one in the spine about 2 mm from the east edge. Every transfer
   leaves exactly two cycles after it entered (bench run test=workload, 2
   cycles minimum and maximum). Each stage's ready comes from a register, so
   no combinational path crosses the block. The bus uses no partition
@@ -329,7 +339,7 @@ Partition abstract for reuse
 
 The partition is a hard macro of its own, with a LEF abstract and Liberty
 timing views at the slow, typical and fast corners made from its final
-database (partition layout run 10). Its pins are on the east edge of the
+database (partition layout run 11). Its pins are on the east edge of the
 abstract, on Metal3 and Metal5, from north to south in the order drain,
 fill, candidates and grant, lookups, writes, configuration and scan, with
 ``clk`` at the middle (Partition abstract signal pins by interface above).
@@ -341,7 +351,7 @@ Every partition port has an input or output delay of 3.75 ns maximum and 0
 minimum against the partition's mean clock arrival, in every placement, and
 16 ns in shift. The parent's share is a register beside the pin, its wire
 and the skew between the two levels. In our top level the flat timing check
-of the closing run found the latest input at 3.497 ns (``u_write_buffer_1``,
+of release 1.0 found the latest input at 3.497 ns (``u_write_buffer_1``,
 ``cfg_flush_delay``) and the most demanding output at 3.257 ns
 (``u_write_buffer_2``, ``cand_valid``), both at the slow corner. The
 request, grant and fill inputs each come from a register of the parent's,
@@ -351,7 +361,10 @@ latest inputs. A parent that places the partition elsewhere must hold them
 to the budget too.
 The top level's own sign-off times the partitions through their Liberty
 views, and the flat check covers the paths across both levels with their
-extracted parasitics.
+extracted parasitics. In the sign-off run the least setup slack at a
+partition input is +1.897 ns at the slow corner, on ``cfg_fold_enable`` of
+``u_write_buffer_0``, and at a partition output +3.891 ns, on
+``cand_burst[20]`` of ``u_write_buffer_2``.
 
 The abstract blocks Metal1 to Metal5 over the whole outline (Partition
 abstract blockages above). TopMetal1 carries only the vertical supply
@@ -390,18 +403,20 @@ Two points need care in the chip's tools:
   (``-reference_pin``), so the receiving timer must support that option. It
   was written at the slow corner on the slow parasitics, and its reference
   is the register of that level nearest the mean clock arrival over the
-  level's own registers: ``u_read_queue.g_entry[10].burst[20]`` for
-  ``markab`` and ``u_read_ring.g_slot[30].tag_q[14]`` for ``write_buffer``.
+  level's own registers. In release 1.0's hand-off these are
+  ``u_read_queue.g_entry[10].burst[20]`` for ``markab`` and
+  ``u_read_ring.g_slot[30].tag_q[14]`` for ``write_buffer``, and ``make
+  handoff`` has not yet run on layout run 13.
   The partitions' registers do not count in the top level's mean. Sign-off
   chooses its reference the same way at each corner on its own extraction,
-  so its register can differ (``u_candidate_steering.g_arrive[1].burst[8]``
-  at the slow corner in the release run). The project's flat
-  timing check instead counts the top level's port delays from the register
-  nearest the mean over both levels, which is a partition register, so it
-  reads port paths up to 0.22 ns worse (see the run record Flat timing of the
-  closing layout, section Paths to the top level's ports). The project SDC
-  files compute their reference through a helper of the sign-off command and
-  cannot be read without it.
+  so its register can differ (``u_return_buffer.g_slot[119].tag[6]`` at the
+  slow corner in the sign-off run). The project's flat timing check instead
+  counts the top level's port delays from the register nearest the mean over
+  both levels, which is a partition register, so it read port paths up to
+  0.22 ns worse on release 1.0's layout (see the run record Flat timing of
+  the closing layout, section Paths to the top level's ports). The project
+  SDC files compute their reference through a helper of the sign-off command
+  and cannot be read without it.
 
 What the block does not provide
 -------------------------------
@@ -413,8 +428,11 @@ What the block does not provide
   fill was inserted, and density rules were not checked at either level.
   The chip's fill and density check must cover the block.
 * The kit's extra DRC rules at the top level. Sign-off ran the kit's main
-  rules on both levels in the closing run. The main and extra rules passed on
-  the partition's GDS with no marker (862 rules). On the top level's GDS the
+  rules on both levels of release 1.0. In the sign-off run the partition's
+  main rules passed again with no marker (590 rules), and the top level's
+  DRC and LVS have no result yet. The main and extra rules passed on release
+  1.0's partition GDS with no marker (862 rules), and the extra rules have
+  not run on either level of layout run 13. On the top level's GDS the
   sign-off command has given no result: on release 1.0's GDS, alone, its
   extra rules deck was stopped by the kernel for lack of memory at
   43.9 GiB, and on the fixed GDS described below its deck had not ended
@@ -437,8 +455,9 @@ What the block does not provide
 * Crosstalk and electromigration. No crosstalk analysis was run, and the
   grid's currents were reported but not checked against electromigration
   limits.
-* Flat timing at the typical corner. The flat check ran at the slow and fast
-  corners only, while each level's own sign-off covered all three.
+* Flat timing at the typical corner. The flat check ran on release 1.0's
+  layout at the slow and fast corners only, while each level's own sign-off
+  covered all three.
 * Power with gate delays. The workload's activity comes from a simulation
   without cell delays, so glitch power is left out, and the top level
   counts each partition with the power of the partition's own run.
