@@ -32,6 +32,8 @@ Run  Level         Stage reached  Setup slack  TNS     Hold slack   Overflow  DR
 10   markab        GDS, partial   +0.262       0       +0.091       3         0        935,755
 11   markab        GDS, partial   +0.218       0       +0.079       2         0        937,089
 12   markab        GDS, sign-off  +0.203       0       +0.079       0         0, pass  961,231
+11   write_buffer  GDS, sign-off  +1.436       0       +0.124       0         0, pass  570,921
+13   markab        GDS, sign-off  +0.192       0       +0.072       0         0, pass  969,739
 ===  ============  =============  ===========  ======  ===========  ========  =======  ===============
 
 Run 1 of the top level was judged by a partial sign-off run (slack, clocks,
@@ -74,9 +76,18 @@ project's flat timing check, which failed the partitions' fill input budget
 on runs 10 and 11. Run 12 is the closing layout: the whole sign-off of both
 levels ran on it from a clean checkout (``release_1_0.rst``).
 
+Partition run 11 and top-level run 13 took the fixes at the ports
+(``port_fixes.rst``). A build of the fixed RTL was judged first by partial
+sign-off runs, and one ``make signoff`` from a clean checkout of commit
+d94d801 then rebuilt both levels and reproduced its final DEF and GDS byte
+for byte. The whole sign-off of both levels ran on that build.
+
 Records
 -------
 
+- ``port_fixes.rst``: six faults at the ports and their fixes, the
+  testbench checks that show them, and the layout and sign-off of runs 11
+  and 13.
 - ``release_1_0.rst``: the closing run, one ``make signoff`` from a clean
   checkout with the release bars, and the hand-off views of release 1.0.
 - ``flow_signoff_correlation.rst``: why the flow read timing better than
@@ -125,6 +136,6 @@ Pictures
 ``markab_floorplan.png`` and ``write_buffer_floorplan.png`` show the module
 groups of the top level and the partition over their macros, and
 ``write_buffer_layout.png`` and ``markab_layout.png`` the routed layouts, all
-of run 12 (``make picture-write_buffer picture-markab``).
-``markab_congestion.png`` shows the top level's global-route congestion
-(``make congestion-markab``).
+of partition run 11 and top-level run 13 (``make picture-write_buffer
+picture-markab``). ``markab_congestion.png`` shows the top level's
+global-route congestion of run 12 (``make congestion-markab``).
