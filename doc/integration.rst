@@ -13,13 +13,12 @@ The ports and their behaviour are specified in the interface note (Markab-ECC
 interface), and the floorplan and its derivation in the specification
 (Markab-ECC specification, sections Floorplan and Sizes and margins). The
 figures below come from the top level's layout run 13 with the partition's
-layout run 11, which it contains, built from commit d94d801, and from the
-sign-off of both levels that ran on that layout from a clean checkout (the
-sign-off run). Release 1.0 was built from the earlier layout, top-level run
-12 with partition run 10 (run record Release 1.0), and predates the fixes at
-the ports. The project's flat timing check and scan shift check have not yet
-run on layout run 13, so their figures are still release 1.0's. Where a
-figure comes from elsewhere, its row says so.
+layout run 11, which it contains, built from commit d94d801. A clean ``make
+signoff`` of that commit (the sign-off run) signed off both levels and ran
+the project's own checks on that layout, and ``make handoff`` then gathered
+its views. Release 1.0 was built from the earlier layout, top-level run 12
+with partition run 10 (run record Release 1.0), and predates the fixes at
+the ports. Where a figure comes from elsewhere, its row says so.
 
 Outline and layers
 ------------------
@@ -159,25 +158,25 @@ from the ``clk`` pin. The chip's tree must therefore balance its registers at
 our ports against the arrival at our ``clk`` pin plus the insertion delay
 below. Skew between a neighbour's register and our mean arrival counts
 against the neighbour's share of the budget. Note that our tree's delay
-changes by a factor of 2.3 between the slow and fast corners, which the
+changes by a factor of 2.4 between the slow and fast corners, which the
 chip's own tree will not match exactly.
 
 =========================================================  ========  ========  ========  ===============================
 Insertion delay, ``clk`` pin to registers (mean)           Slow      Typical   Fast      Source
 =========================================================  ========  ========  ========  ===============================
-top level's registers                                      2.282 ns  1.443 ns  0.977 ns  sign-off run, clocks check
-all registers of both levels                               2.196 ns  n/a       0.949 ns  release 1.0, flat timing
+top level's registers                                      2.118 ns  1.339 ns  0.899 ns  sign-off run, clocks check
+all registers of both levels                               2.060 ns  n/a       0.884 ns  sign-off run, flat timing
 partition registers, from the partition's own ``clk`` pin  1.334 ns  0.835 ns  0.560 ns  sign-off run, partition
 =========================================================  ========  ========  ========  ===============================
 
-=======================================================  ===================  ========  ===================  ===============================
-Skew at port registers                                   Slow                 Typical   Fast                 Source
-=======================================================  ===================  ========  ===================  ===============================
-top level, 1,648 port registers, farthest from the mean  0.210 ns             0.166 ns  0.134 ns             sign-off run, clocks check
-partition, 545 port registers, farthest from the mean    0.098 ns             0.049 ns  0.028 ns             sign-off run, partition
-partition means against the top's, four placements       -0.113 to -0.049 ns  n/a       -0.027 to +0.011 ns  release 1.0, flat timing
-partition port registers, farthest from the flat mean    0.138 to 0.149 ns    n/a       0.030 to 0.050 ns    release 1.0, flat timing
-=======================================================  ===================  ========  ===================  ===============================
+===============================================================  ===================  ========  ===================  ===============================
+Skew at port registers                                           Slow                 Typical   Fast                 Source
+===============================================================  ===================  ========  ===================  ===============================
+top level, 1,645 port registers, farthest from the mean          0.143 ns             0.092 ns  0.068 ns             sign-off run, clocks check
+partition, 545 port registers, farthest from the mean            0.098 ns             0.049 ns  0.028 ns             sign-off run, partition
+partition means against the top's, four placements               -0.109 to -0.051 ns  n/a       -0.041 to -0.003 ns  sign-off run, flat timing
+partition port registers, farthest from the partition's mean     0.184 to 0.243 ns    n/a       0.069 to 0.095 ns    sign-off run, flat timing
+===============================================================  ===================  ========  ===================  ===============================
 
 Each partition's clock pin is delayed by buffers until the partition's mean
 register arrival, which the partition's views step records, meets the top
@@ -185,11 +184,19 @@ level's mean, because the tree builder balances a block's clock pin by the
 latest insertion delay of its timing view.
 
 Sign-off's limit for the skew at port registers is 0.5 ns in mission mode.
-The clock slew at the top level's registers is at most 142 ps at the typical
-corner against the limit of 150 ps (sign-off run, at
-``u_host_intake.sent_burst[22]``). The flat check holds the partitions' port
-registers within 0.5 ns of the top's mean in mission mode and 1.2 ns in
-shift.
+The flat check holds each partition's mean within 0.5 ns of the top's mean
+in mission mode and 1.2 ns in shift, and the registers on the paths through
+the partition's pins within the same limit of the partition's mean.
+
+The clock slew at the top level's registers is at most 137.79 ps at the
+typical corner (sign-off run, at ``u_config_registers.read_data[8]``), which
+leaves 12 ps to the limit of 150 ps. Release 1.0 had at most 80 ps. The
+register is on the leaf net ``clknet_leaf_179_clk``, where one
+``sg13g2_buf_8`` drives eight read registers of the configuration registers
+and the error log in two rows 180 um apart. The net has 968 um of wire,
+because its route goes round congested gcells near y = 612 um in the spine.
+The global router also dropped the non-default rule of 285 clock nets to
+relieve congestion.
 
 Our constraints set each budget against the register whose clock arrival is
 nearest the mean, through a helper of the sign-off command that the SDC
@@ -259,10 +266,10 @@ Chains                      Flops per chain             Source
 
 Shift runs at 25 MHz in the ``shift`` mode, where ``scan_en`` is held high
 and every port has 40% of the 40 ns period (16 ns) as input and output delay.
-Sign-off met shift setup by 20.4 ns at the slow corner and hold by
-0.086 ns at the fast corner (sign-off run). The scan shift check shifted 64
-bits through every chain of release 1.0's layout and passed. It has not yet
-run on layout run 13.
+Sign-off met shift setup by 20.2 ns at the slow corner and hold by
+0.072 ns at the fast corner (sign-off run). The scan shift check shifted 64
+bits through each of the 33 chains of layout run 13 in the simulator and
+passed (sign-off run).
 
 Both sign-off modes hold ``scan_en`` constant, so no path from it is timed
 there. The layout gives it a buffer tree to every scan flop and clock gate
@@ -304,12 +311,12 @@ fabric, crossing bus out    east    ``link_out_ready`` in, ``link_out_valid``,  
 ==========================  ======  ==========================================================  ======  ======
 
 Sign-off met every budget at all three corners (sign-off run). The
-narrowest port paths are the crossing bus's, ``link_out_data[132]`` with
-+0.169 ns of setup slack and ``link_in_data[116]`` with +0.432 ns at the slow
-corner. The narrowest hold is at the host request inputs, +0.086 ns at the
-fast corner (``host_req_wdata[61]``), and the DFI read inputs follow at
-+0.088 ns (``dfi_rddata_w1[45]``). The narrowest hold at an output is
-``sch_wr_col[30]``, +0.212 ns at the fast corner. In shift every port has
+narrowest port paths are the crossing bus's, ``link_in_data[100]`` with
++0.192 ns of setup slack and ``link_out_data[111]`` with +0.250 ns at the slow
+corner. The narrowest hold is at the host request inputs, +0.072 ns at the
+fast corner (``host_req_be[5]``), and the DFI read inputs follow at
++0.079 ns (``dfi_rddata_w0[18]``). The narrowest hold at an output is
+``sch_wr_row[47]``, +0.181 ns at the fast corner. In shift every port has
 16 ns.
 
 What each neighbour must meet:
@@ -326,7 +333,7 @@ What each neighbour must meet:
   section Throughput).
 * The fabric drives ``link_in_*`` at the west edge within 4.1 ns and takes
   ``link_out_*`` at the east edge within 3.75 ns. The two register stages
-  are ours, the west one in the channel about 1.5 mm from the west edge and
+  are ours, the west one in the channel about 1.2 mm from the west edge and
   the east one in the spine about 2 mm from the east edge. Every transfer
   leaves exactly two cycles after it entered (bench run test=workload, 2
   cycles minimum and maximum). Each stage's ready comes from a register, so
@@ -351,20 +358,22 @@ Every partition port has an input or output delay of 3.75 ns maximum and 0
 minimum against the partition's mean clock arrival, in every placement, and
 16 ns in shift. The parent's share is a register beside the pin, its wire
 and the skew between the two levels. In our top level the flat timing check
-of release 1.0 found the latest input at 3.497 ns (``u_write_buffer_1``,
-``cfg_flush_delay``) and the most demanding output at 3.257 ns
-(``u_write_buffer_2``, ``cand_valid``), both at the slow corner. The
+found the latest input at 3.392 ns (``u_write_buffer_0``,
+``cfg_flush_delay[3]``) and the most demanding output at 3.410 ns
+(``u_write_buffer_0``, ``reset_done``), both at the slow corner. The
 request, grant and fill inputs each come from a register of the parent's,
 one per partition, placed beside the partition's pins. The configuration
-inputs (``cfg_*``) come from one register for all four partitions and are the
-latest inputs. A parent that places the partition elsewhere must hold them
-to the budget too.
+inputs (``cfg_*``) come from one register per bit for all four partitions
+and are the latest inputs of three placements. In ``u_write_buffer_2`` a
+grant input is the latest (``gnt_burst[22]``, 2.176 ns). A parent that
+places the partition elsewhere must hold the configuration inputs to the
+budget too.
 The top level's own sign-off times the partitions through their Liberty
 views, and the flat check covers the paths across both levels with their
 extracted parasitics. In the sign-off run the least setup slack at a
-partition input is +1.897 ns at the slow corner, on ``cfg_fold_enable`` of
-``u_write_buffer_0``, and at a partition output +3.891 ns, on
-``cand_burst[20]`` of ``u_write_buffer_2``.
+partition input is +2.882 ns at the slow corner, on ``cfg_flush_delay[3]`` of
+``u_write_buffer_0``, and at a partition output +3.131 ns, on
+``rd_clear_count[1]`` of ``u_write_buffer_0``.
 
 The abstract blocks Metal1 to Metal5 over the whole outline (Partition
 abstract blockages above). TopMetal1 carries only the vertical supply
@@ -403,20 +412,22 @@ Two points need care in the chip's tools:
   (``-reference_pin``), so the receiving timer must support that option. It
   was written at the slow corner on the slow parasitics, and its reference
   is the register of that level nearest the mean clock arrival over the
-  level's own registers. In release 1.0's hand-off these are
-  ``u_read_queue.g_entry[10].burst[20]`` for ``markab`` and
-  ``u_read_ring.g_slot[30].tag_q[14]`` for ``write_buffer``, and ``make
-  handoff`` has not yet run on layout run 13.
+  level's own registers. In the hand-off of the sign-off run these are
+  ``u_host_intake.req_be[22]`` for ``markab`` and
+  ``u_entry_table.g_entry[2].be_q[30]`` for ``write_buffer``.
   The partitions' registers do not count in the top level's mean. Sign-off
   chooses its reference the same way at each corner on its own extraction,
-  so its register can differ (``u_return_buffer.g_slot[119].tag[6]`` at the
+  so its register can differ (``u_return_buffer.g_slot[80].tag[4]`` at the
   slow corner in the sign-off run). The project's flat timing check instead
   counts the top level's port delays from the register nearest the mean over
-  both levels, which is a partition register, so it read port paths up to
-  0.22 ns worse on release 1.0's layout (see the run record Flat timing of
-  the closing layout, section Paths to the top level's ports). The project
-  SDC files compute their reference through a helper of the sign-off command
-  and cannot be read without it.
+  both levels (``u_drain_merge.dfi_wrdata_p0[13]`` at the slow corner and a
+  partition register at the fast corner in the sign-off run). At the slow
+  corner its port paths read about 0.24 ns worse than sign-off's, for
+  example ``link_out_data[111]`` at +0.012 ns against +0.250 ns. The run
+  record Flat timing of the closing layout, section Paths to the top level's
+  ports, works through such a difference on release 1.0's layout. The
+  project SDC files compute their reference through a helper of the
+  sign-off command and cannot be read without it.
 
 What the block does not provide
 -------------------------------
@@ -427,37 +438,37 @@ What the block does not provide
 * Metal fill and density. The rows hold standard-cell fillers only, no metal
   fill was inserted, and density rules were not checked at either level.
   The chip's fill and density check must cover the block.
-* The kit's extra DRC rules at the top level. Sign-off ran the kit's main
-  rules on both levels of release 1.0. In the sign-off run the partition's
-  main rules passed again with no marker (590 rules), and the top level's
-  DRC and LVS have no result yet. The main and extra rules passed on release
-  1.0's partition GDS with no marker (862 rules), and the extra rules have
-  not run on either level of layout run 13. On the top level's GDS the
-  sign-off command has given no result: on release 1.0's GDS, alone, its
-  extra rules deck was stopped by the kernel for lack of memory at
-  43.9 GiB, and on the fixed GDS described below its deck had not ended
-  after 5 h 7 min. The kit's own DRC script in its hierarchical mode stands in
-  for it, and is not the sign-off command's check. Its last finished run, on
-  release 1.0's GDS, gave 292 rules and 21,763 markers, all inside the 20
-  SRAM placements (pSD.d, pSD.d1 and M2.c1) and none on the block's own
-  cells and wiring (run record of the extra rules). It has not yet finished
-  a run on the fixed GDS. The sign-off command's decks take the SRAMs as
-  black boxes, and the top level's LVS compares the partitions at their
-  pins, with each partition checked in its own sign-off.
+* The kit's extra DRC rules at the top level. In the sign-off run the kit's
+  main rules passed on both levels with no marker (590 rules), and the top
+  level's LVS passed, comparing 187,738 instances, 45,525 nets and 1,202
+  ports. In a run of their own on the partition's GDS of layout run 11, the
+  main and extra rules passed with no marker (862 rules). At the top level
+  the sign-off command has given no result for the extra rules, on layout
+  run 13 or before. On release 1.0's GDS, alone, their deck was stopped by
+  the kernel for lack of memory at 43.9 GiB, and on the fixed GDS described
+  below it had not ended after 5 h 7 min. The kit's own DRC script in its
+  hierarchical mode stands in for it, and is not the sign-off command's
+  check. Its last finished run, on release 1.0's GDS, gave 292 rules and
+  21,763 markers, all inside the 20 SRAM placements (pSD.d, pSD.d1 and
+  M2.c1) and none on the block's own cells and wiring (run record of the
+  extra rules). It has not yet finished a run on the fixed GDS. The
+  sign-off command's decks take the SRAMs as black boxes, and the top
+  level's LVS compares the partitions at their pins, with each partition
+  checked in its own sign-off.
 * Release 1.0's top-level GDS held every shape of the kit's standard cells
   and of the SRAM's cells twice, because its merge read them directly and
   again inside the partition's GDS. Do not merge that GDS into the chip.
-  The merge now reads each cell's layout once, and the hand-off's GDS check
-  fails on any cell whose shapes or children differ from the kit's.
+  The merge now reads each cell's layout once. The hand-off's GDS check
+  fails on any cell whose shapes or children differ from the kit's, and it
+  passed on the GDS of the sign-off run.
 * Test patterns. No ATPG was run, so there is no fault coverage figure and
   no scan description file. The scan shift check shows only that every chain
   shifts.
 * Crosstalk and electromigration. No crosstalk analysis was run, and the
   grid's currents were reported but not checked against electromigration
   limits.
-* Flat timing at the typical corner. The flat check ran on release 1.0's
-  layout at the slow and fast corners only, while each level's own sign-off
-  covered all three.
+* Flat timing at the typical corner. The flat check ran at the slow and fast
+  corners only, while each level's own sign-off covered all three.
 * Power with gate delays. The workload's activity comes from a simulation
   without cell delays, so glitch power is left out, and the top level
   counts each partition with the power of the partition's own run.
