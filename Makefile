@@ -319,9 +319,9 @@ signoff: gds-write_buffer abstract-write_buffer gds-markab
 
 # THE KIT'S EXTRA DRC RULES
 # The main and the extra rules on each level's GDS, outside make signoff because the extra
-# rules run on one core for hours at the top. Each run has its own output folder. The top
-# level's run needs the machine to itself and one job, because its parts run out of memory
-# side by side, and its extra rules deck had not ended after 5 h 7 min on one core.
+# rules deck runs flat on one core: 36 minutes for the partition and 1 h 30 min at up to
+# 7.5 GiB for the top level. Each run has its own output folder. The top level's run takes
+# one job, because its parts side by side can run out of memory.
 drc-extra-rules-write_buffer: gds-write_buffer
 	signoff run signoff/write_buffer_extra_rules.toml --only drc -D build=$(BUILD) \
 		--out $(BUILD)/signoff/write_buffer_extra_rules

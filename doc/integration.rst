@@ -438,27 +438,25 @@ What the block does not provide
 * Metal fill and density. The rows hold standard-cell fillers only, no metal
   fill was inserted, and density rules were not checked at either level.
   The chip's fill and density check must cover the block.
-* The kit's extra DRC rules at the top level. In the sign-off run the kit's
-  main rules passed on both levels with no marker (590 rules), and the top
-  level's LVS passed, comparing 187,738 instances, 45,525 nets and 1,202
-  ports. In a run of their own on the partition's GDS of layout run 11, the
-  main and extra rules passed with no marker (862 rules). At the top level
-  the sign-off command has given no result for the extra rules, on layout
-  run 13 or before. On release 1.0's GDS, alone, their deck was stopped by
-  the kernel for lack of memory at 43.9 GiB, and on the fixed GDS described
-  below it had not ended after 5 h 7 min. The kit's own DRC script in its
-  hierarchical mode stands in for it, and is not the sign-off command's
-  check. Its last finished run, on release 1.0's GDS, gave 292 rules and
-  21,763 markers, all inside the 20 SRAM placements (pSD.d, pSD.d1 and
-  M2.c1) and none on the block's own cells and wiring (run record of the
-  extra rules). It has not yet finished a run on the fixed GDS. The
-  sign-off command's decks take the SRAMs as black boxes, and the top
-  level's LVS compares the partitions at their pins, with each partition
-  checked in its own sign-off.
+* The kit's DRC rules. In the sign-off run the kit's main rules passed on
+  both levels with no marker (590 rules), and the top level's LVS passed,
+  comparing 187,738 instances, 45,525 nets and 1,202 ports. In runs of
+  their own on the GDS of layout run 11 and layout run 13, the main and
+  extra rules passed with no marker at both levels (862 rules), by the
+  sign-off command (run record of the extra rules). The sign-off command's
+  decks take the SRAMs as black boxes, and the top level's DRC and LVS take
+  the partitions as black boxes at their pins and edge, with each partition
+  checked in its own sign-off. The kit's own DRC script, which reads the
+  SRAMs' layout, has not run on this GDS.
+* The top level's GDS holds the shapes of 16 via cells twice, because the
+  partition's GDS has via cells of the same names and layout as the top
+  level's, and the merge adds them up. The duplicate shapes fall on each
+  other and change no geometry, but a chip flow that counts shapes will see
+  them twice.
 * Release 1.0's top-level GDS held every shape of the kit's standard cells
   and of the SRAM's cells twice, because its merge read them directly and
   again inside the partition's GDS. Do not merge that GDS into the chip.
-  The merge now reads each cell's layout once. The hand-off's GDS check
+  The merge now reads each of the kit's cells once. The hand-off's GDS check
   fails on any cell whose shapes or children differ from the kit's, and it
   passed on the GDS of the sign-off run.
 * Test patterns. No ATPG was run, so there is no fault coverage figure and

@@ -100,12 +100,13 @@ Records
   run 12.
 - ``markab_congestion.rst``: the congestion figures of runs 6 to 12, the
   top level's congestion picture and the buses through the crowded spine.
-- ``extra_drc_rules.rst``: the kit's main and extra DRC rules on the closing
-  GDS of both levels, the sign-off command's four runs at the top level (the
-  third stopped by the kernel for lack of memory, the fourth on the fixed GDS
-  not finished), the kit's script in deep mode that stands in for it, with its
-  finished run's markers inside the SRAMs, and the fix of the top level's GDS
-  merge, which had written the kit's cells twice.
+- ``extra_drc_rules.rst``: the kit's main and extra DRC rules on the GDS of
+  both levels, the sign-off command's five runs at the top level (the third
+  stopped by the kernel for lack of memory, the fourth on the fixed GDS not
+  finished, the fifth on layout run 13 passed), the kit's script in deep
+  mode that stood in for it, with its finished run's markers inside the
+  SRAMs, and the fix of the top level's GDS merge, which had written the
+  kit's cells twice.
 - ``flat_timing_closing.rst``: flat timing of the closing layout, with the
   worst paths across the partition boundary and the top level's port paths.
 - ``placed_cells_by_class.rst``: the release layout's placed cells, area and

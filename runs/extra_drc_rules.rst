@@ -3,32 +3,31 @@ The kit's extra DRC rules
 
 IHP allows no waiver, and the whole sign-off runs only the kit's main DRC
 rules on a die of over 10,000 cells, as a release run does too. The main
-and the extra rules ran on each level's release GDS with a second sign-off
+and the extra rules run on each level's GDS with a second sign-off
 configuration of each level, which includes the same limits and design
 description and sets ``extra_rules`` (``make drc-extra-rules`` runs both, one
-after the other). At the partition this passed. At the top level the sign-off
-command has not given a result on this machine. On release 1.0's GDS, in its
-third run, alone and with one job, the kernel stopped its extra rules deck
-for lack of memory at 43.9 GiB, on a machine of 47.2 GiB, and no kind of
-machine that the project can move to has more than 48 GB. That GDS held the
-kit's standard cells and the SRAM's cells twice, a fault of the top level's
-GDS merge that is now fixed (section Each cell's layout once). On the fixed
-GDS the fourth run, alone and with one job, kept its deck at or under 28.3 GiB but had
-not ended after 5 h 7 min, and was stopped by its process id so that the
-session's work could land. ``signoff/pending`` lists this as a ``tool:``
-row. The kit's own DRC script with its extra rules, in its hierarchical
-(deep) mode (``make drc-kit-deep-markab``), stands in; it is not the sign-off
-command's check. Its second run, alone on release 1.0's GDS, finished after
-4 hours 26 minutes: 292 rules and 21,763 markers, every one of them inside
-the 20 SRAM placements, 1,088 in each, and none on the top level's or the
-partition's own cells and wiring. The kit's SRAM checked alone by the same
+after the other). On the GDS of partition layout run 11 and top-level layout
+run 13, the present layout, both passed: the partition's 862 rules in 36
+minutes, and at the top level the command's fifth run, with one job, in
+1 h 30 min at up to 7.5 GiB, 862 rules and no marker (the fifth run, below).
+This is the first result of the extra rules at the top level. The four
+earlier runs read older GDS files and gave none: on release 1.0's GDS, which
+held the kit's standard cells and the SRAM's cells twice (section Each
+cell's layout once), the third run's extra rules deck was stopped by the
+kernel for lack of memory at 43.9 GiB, and on the fixed GDS of commit
+7a77e43 the fourth run had not ended after 5 h 7 min and was stopped by its
+process id. The kit's own DRC script in its hierarchical (deep) mode (``make
+drc-kit-deep-markab``) stood in for the command until then. Its one finished
+run, on release 1.0's GDS, gave 292 rules and 21,763 markers, every one of
+them inside the 20 SRAM placements and none on the top level's or the
+partition's own cells and wiring; the kit's SRAM checked alone by the same
 script has no marker, and placed twice in a wrapper cell only 4 M2.c1
-markers. The doubled cells are the likely cause of the pSD markers. The
-stand-in has not yet finished a run on the fixed GDS, so whether they are
-gone is not known.
+markers, so the doubled cells are the likely cause of the pSD markers. It has
+not run on a later GDS.
 The first six runs of the top level read the GDS of release 1.0 (top-level
-layout run 12 with partition layout run 10), the later ones the fixed GDS,
-each checked by SHA-256.
+layout run 12 with partition layout run 10), the next two the fixed GDS of
+the same layout, and the last the GDS of layout run 13, each checked by
+SHA-256.
 
 =============  ==============================================  ================  ======  =======  ==========  ===========  ===============================================
 Level          Check                                           GDS (SHA-256)     Rules   Markers  Time        Memory, GiB  Verdict
@@ -42,6 +41,8 @@ markab         kit's script, deep, extra rules (stands in)     b528b47678cd961c 
 markab         kit's script, deep, extra rules, run 2, alone   b528b47678cd961c  292     21,763   4 h 26 min  7.1          FAIL, all markers inside the SRAMs
 markab         kit's script, deep, extra rules, run 3, alone   ecd2469d7e249d9f  n/a     n/a      over 3.5 h  5.5          ended with its session, not finished
 markab         sign-off command, run 4, alone, ``-j 1``        ecd2469d7e249d9f  n/a     n/a      5 h 11 min  28.3         stopped, not finished
+write_buffer   sign-off command, extra rules, layout run 11    b1a31bb23441581d  862     0        36 min      4.2          PASS (drc, 3 of 3)
+markab         sign-off command, run 5, ``-j 1``               707b4f2a4846bdb3  862     0        1 h 30 min  7.5          PASS (drc, 3 of 3)
 SRAM alone     kit's script, deep, extra rules                 kit's GDS         292     0        6 min       0.6          no marker
 SRAM wrapped   kit's script, deep, two placements (m0, r0)     kit's GDS         292     4        8 min       n/a          M2.c1 only
 =============  ==============================================  ================  ======  =======  ==========  ===========  ===============================================
@@ -122,6 +123,55 @@ after the command's start, so that the session's work could land before its
 sixth hour. With the doubled cells gone the deck did not run out of memory in
 that time, but at its rate it would pass 40 GiB after about five more hours,
 and a working session here ends after eight. Its end is not known.
+
+The fifth run (2026-12-23, 04:52) read the GDS of layout run 13, from the
+clean build of commit d94d801 that the whole sign-off had just judged (its
+SHA-256 begins 707b4f2a4846bdb3). The machine was a newer one of the same
+kind (15 cores, 47 GiB), on which the whole sign-off of both levels took 28
+minutes. The partition's extra rules run went beside it for its first 13
+minutes, and nothing else heavy::
+
+   signoff run signoff/markab_extra_rules.toml --only drc -j 1 -D build=build --out build/signoff/markab_extra_rules
+
+==============================================  ==========================================
+Part                                            Run 5: start, time, memory
+==============================================  ==========================================
+GDS held to the database, checked copy written  04:52, 3 min
+extra rules deck (flat, one thread)             04:56, 1 h 6 min (3,979 s), 6.4
+wells deck (deep, nwell and nbulay tables)      06:02, 9 min, 1.5
+main rules decks (tiled), back and front        06:11, 11 min, 2.3
+==============================================  ==========================================
+
+The command ended at 06:22 after 1 h 29 min 33 s (``/usr/bin/time``, largest
+process 7,831,592 kB), with::
+
+   PASS  drc          3 of 3 items passed, 5371 s
+           note: black boxes, not checked inside: write_buffer (passed in .../signoff/write_buffer/report.json)
+
+and the deck item ``ran 862 KLayout rules``, ``drc_violations`` 0. The deck's
+memory stayed between 4 and 6.4 GiB, where the fourth run's had reached 12
+GiB in ten minutes, and the deck ended after 1 h 6 min, where the fourth
+run's had not ended after 5 h 7 min.
+
+The extra rules deck itself wrote two M4.d markers (Metal4 area under 0.144
+um2), at (1,636.3, 156.5) um and (2,922.1, 651.9) um. Both lie inside a
+partition, 0.8 um from its spine edge, on a Metal4 piece of the partition's
+own routing between a Via3 and a Via4. The command checks a copy of the top
+level in which each partition is a black box with a band of its layout at
+its edge, and in that copy the two pieces have lost the pads of their vias
+and measure 0.136 and 0.104 um2. In the assembled GDS, and in the
+partition's own GDS, each piece with its via pads is 0.1449 um2, and the
+partition passed the same rules on its own GDS. The command leaves markers
+inside a black box out of its count, so its verdict has no marker.
+
+While these markers were read, one more fault of the merge showed. The top
+level's GDS holds the shapes of 16 via cells (``VIA_Via3_XY`` and others)
+twice, because the partition's GDS defines via cells of the same names as
+the top level's, with the same layout, and the merge adds them up. The
+duplicate shapes fall on each other, so no rule sees them, and the GDS check
+compares only the kit's cells. The fix, not yet made, is to give the
+partition's via cells names of their own in the copy that
+``scripts/gds_block.py`` writes for the top level's merge.
 
 The kit's script in deep mode
 -----------------------------

@@ -175,9 +175,10 @@ with the spine's congestion, which the congestion record describes.
 Not run
 -------
 
-* The kit's extra DRC rules on the top level's GDS (``extra_drc_rules.rst``)
-  were not run on this layout. The sign-off command's run of them needs the
-  machine to itself for more than five hours, which this change's layout and
-  sign-off left no room for. The partition's extra rules were not run again
-  either.
-* No release was built from this layout, and ``make handoff`` was not run.
+* No release was built from this layout. ``make handoff`` ran on the build,
+  and its GDS check passed.
+
+The kit's extra DRC rules ran after the sign-off on the same GDS, by the
+sign-off command, and passed at both levels (862 rules, no marker): the
+partition in 36 minutes, and for the first time the top level, in 1 h 30
+min with one job at up to 7.5 GiB (``extra_drc_rules.rst``).

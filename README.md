@@ -20,13 +20,15 @@ Run records are in `runs/`.
 **Release 1.0** was built from commit 395829a: one `make signoff` with the release bars
 on a clean checkout gave SIGNOFF PASS at both levels, with the project's own checks and both floorplan checks passing, and `make handoff` built the views for chip
 integration (`runs/release_1_0.rst`). Its top-level GDS holds every shape of
-the kit's standard cells and SRAM cells twice. The merge is fixed on the main
-branch, and no release has been built with the fix yet.
+the kit's standard cells and SRAM cells twice. The merge of the kit's cells is fixed on the main
+branch. The main branch has since mended six faults at the ports and been laid
+out and signed off again (below), and no release has been built from it yet.
 
 ## Targets and results
 
-All results are from the release run on commit 395829a (top-level layout run 12 with
-partition layout run 10), unless the source says otherwise.
+All results are from the sign-off run, one `make signoff` from a clean checkout of
+commit d94d801 (top-level layout run 13 with partition layout run 11, `runs/port_fixes.rst`),
+unless the source says otherwise.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
@@ -34,67 +36,71 @@ partition layout run 10), unless the source says otherwise.
 | Read throughput | at least 2.13 GB/s | 2.1333 GB/s | bench run test=workload |
 | Write grant to first DFI write beat | at most 8 cycles | 7 cycles | bench run test=workload |
 | Crossing bus latency | exactly 2 cycles | 2 (min and max) | bench run test=workload |
-| Sign-off, partition | SIGNOFF PASS | PASS, 30 checks, release bars | release run |
-| Sign-off, top level | SIGNOFF PASS | PASS, 31 checks, release bars | release run |
-| Setup, slow corner, 7.5 ns, 5% OCV | slack at least 0 | partition +1.206 ns, top +0.203 ns (partition by its views) | release run |
-| Hold, fast corner | slack at least 0 | partition +0.121 ns, top +0.079 ns | release run |
-| Flat timing, both levels, slow and fast, both modes | slack at least 0 | setup +0.340 ns, hold +0.100 ns, between registers; top ports, reported only: setup -0.013 ns on `link_out_data[97]` counted from a partition register's early arrival, where sign-off counts from the top level's register nearest its mean and reads +0.203 ns (`runs/flat_timing_closing.rst`) | flat timing check, release run |
-| Partition input budget, four placements | 3.75 ns | 3.50 ns | flat timing check, release run |
-| Partition output budget, four placements | 3.75 ns | 3.26 ns | flat timing check, release run |
-| Skew at port registers | at most 0.5 ns | top 0.142 ns, partition 0.087 ns | release run |
-| Static IR drop, both levels together | 3% | 0.147% (top 0.097%, partition 0.051%) | release run |
-| Partition utilization | 52% | 54.2% with taps, buffers and tree | release run |
-| Partition aspect | 3:2 | 1,627.68 x 1,084.86 um core (1.500) | release run |
-| Die aspect | about 2:1, long side east-west | 4,558.56 x 2,279.34 um (2.000) | release run |
+| Sign-off, partition | SIGNOFF PASS | PASS, 29 checks, figures recorded | sign-off run |
+| Sign-off, top level | SIGNOFF PASS | PASS, 30 checks, figures recorded | sign-off run |
+| Setup, slow corner, 7.5 ns, 5% OCV | slack at least 0 | partition +1.436 ns, top +0.192 ns (partition by its views) | sign-off run |
+| Hold, fast corner | slack at least 0 | partition +0.124 ns, top +0.072 ns | sign-off run |
+| Flat timing, both levels, slow and fast, both modes | slack at least 0 | setup +0.236 ns, hold +0.100 ns, between registers; top ports, reported only: setup +0.012 ns on `link_out_data[111]`, counted from the register nearest the mean of all registers, where sign-off counts from the top level's registers alone and reads at least +0.192 ns, and hold +0.058 ns | flat timing check, sign-off run |
+| Partition input budget, four placements | 3.75 ns | 3.39 ns | flat timing check, sign-off run |
+| Partition output budget, four placements | 3.75 ns | 3.41 ns | flat timing check, sign-off run |
+| Skew at port registers | at most 0.5 ns | top 0.143 ns, partition 0.098 ns | sign-off run |
+| Static IR drop, both levels together | 3% | 0.144% (top 0.109%, partition 0.035%) | sign-off run |
+| Partition utilization | 52% | 54.1% with taps, buffers and tree | sign-off run |
+| Partition aspect | 3:2 | 1,627.68 x 1,084.86 um core (1.500) | sign-off run |
+| Die aspect | about 2:1, long side east-west | 4,558.56 x 2,279.34 um (2.000) | sign-off run |
 | Channels between partitions | at most 50 um | 50 um | floorplan check |
-| Scan chains | about 1,000 flops | 6 x 976-977 per partition, 9 x 1,063-1,064 at the top | floorplan and scan shift checks |
-| Placed cells, whole design | about 86,000 | 149,905 placed (top 45,549, partition 26,089 each): 91,439 synthesized logic, scan flip-flops and clock gates, 29,874 repair buffers, 8,875 ties, 8,488 clock tree cells, 6,139 hold cells, 2,840 port buffers, 2,250 antenna diodes (`runs/placed_cells_by_class.rst`) | `make cell-classes`, release layout |
-| Mutants caught, top and partition | 26 of 30, 14 of 20 | 30 of 30 and 20 of 20; 27 of 30 and 20 of 20 | release run |
-| Coverage, top and partition | 90% | 99.882% lines, 99.425% branches; 100% and 100% | release run |
-| DRC, the kit's main and extra rules | no marker | main rules (590) clean at both levels; extra rules (862) clean on the partition; at the top no result by sign-off (a `tool:` row): on release 1.0's GDS its extra rules deck ran out of memory at 43.9 GiB on a 47.2 GiB machine, and on the fixed GDS it had not ended after 5 h 7 min at up to 28.3 GiB; the kit's script in deep mode stands in and is not sign-off's check: on release 1.0's GDS 292 rules, 21,763 markers, all inside the 20 SRAM placements (pSD.d, pSD.d1, M2.c1), none on the design's own cells and wiring; that GDS held the kit's cells twice (fixed, the likely cause of the pSD markers); no finished run yet on the fixed GDS | release run, `make drc-extra-rules`, `make drc-kit-deep-markab`, `make drc-kit-deep-sram` (`runs/extra_drc_rules.rst`) |
+| Scan chains | about 1,000 flops | 6 x 976-977 per partition, 9 x 1,064-1,065 at the top | floorplan and scan shift checks, sign-off run |
+| Placed cells, whole design | about 86,000 | 150,684 placed (top 46,220, partition 26,116 each): 91,533 synthesized logic, scan flip-flops and clock gates, 30,722 repair buffers, 8,858 ties, 8,666 clock tree cells, 6,062 hold cells, 2,602 port buffers, 2,241 antenna diodes | `make cell-classes`, sign-off run; the classes of the release layout and their causes are in `runs/placed_cells_by_class.rst` |
+| Mutants caught, top and partition | 26 of 30, 14 of 20 | 30 of 30 and 20 of 20; 27 of 30 and 20 of 20 | sign-off run |
+| Coverage, top and partition | 90% | 99.882% lines, 99.429% branches; 100% and 100% | sign-off run |
+| DRC, the kit's main and extra rules | no marker | main rules (590) and extra rules (862) clean at both levels | sign-off run; `make drc-extra-rules` on its GDS (`runs/extra_drc_rules.rst`) |
 
-Both levels passed their whole sign-off with the release bars in one run from a
-clean checkout, and the project's own checks (scan shift through all 33 chains,
-four-state reset, flat timing across both levels at both corners in both modes
-with the partition budgets in all four placements, clock arrival at port
-registers) and both floorplan checks passed, so the design is signed off. One
-check outside the sign-off stays open in `signoff/pending`, as a `tool:` row:
-the kit's extra DRC rules ran clean on the partition, but on the top level
-the sign-off command has given no result on this machine. On release 1.0's
-GDS, alone and with one job, its extra rules deck grew for 2 h 48 min until
-the kernel stopped it for lack of memory at 43.9 GiB (the machine has 47.2
-GiB, and the project can move to none with more than 48 GB). That GDS held
-every shape of the kit's standard cells and of the SRAM's cells twice,
-because the top level's merge read them directly and again inside the
-partition's GDS. The merge now reads the partition's GDS with the kit's cells
-left empty, and the hand-off's GDS check fails on any cell that differs from
-the kit's. On the fixed GDS the deck stayed under 28.3 GiB but had not ended
-after 5 h 7 min on one core. The kit's own DRC script in its hierarchical mode
-stands in for it (`make drc-kit-deep-markab`); it is not the sign-off
-command's check. Its last finished run, on release 1.0's GDS, gave 292 rules
-and 21,763 markers, every one inside the 20 SRAM placements (pSD.d and
-pSD.d1 on four rows of the macro, and 3 M2.c1 in its row decoder) and none
-on the design's own cells and wiring. The kit's SRAM alone has no marker,
-and placed in a wrapper only the M2.c1 ones, so the doubled cells are the
-likely cause of the pSD markers. The stand-in has not yet finished a run on
-the fixed GDS (`runs/extra_drc_rules.rst`).
-Note also that
-the placed cell count is 74% above the requirement's "about 86,000": the
-synthesized logic, buffers and ties aside, is 93,345 cells (9% over), and the
-layout added 58,466 cells. Repair buffers are the largest part (29,874, half of
-them at the top level, whose spine and crossing bus need setup rebuffering and
-long-wire repeaters), then tie cells, clock tree cells and hold cells
-(`runs/placed_cells_by_class.rst`). The
-layout runs are in `runs/README.rst`.
+Both levels passed their whole sign-off in one run from a clean checkout of
+commit d94d801, and the project's own checks (scan shift through all 33
+chains, four-state reset, flat timing across both levels at both corners in
+both modes with the partition budgets in all four placements, clock arrival
+at port registers) and both floorplan checks passed, so the design is signed
+off. The run also wrote the figures to `runs/signoff.csv`.
+
+The kit's extra DRC rules, which the whole sign-off leaves out on a die of
+over 10,000 cells, ran after it on the same GDS by the sign-off command, and
+passed at both levels with no marker: the partition in 36 minutes and the
+top level in 1 h 30 min with one job (`runs/extra_drc_rules.rst`). This is
+the first result of the extra rules at the top level. On release 1.0's GDS,
+which held the kit's cells twice, the command ran out of memory, and on the
+GDS of commit 7a77e43 it had not ended after 5 h 7 min.
+Nothing is open in `signoff/pending`.
+
+Narrow margins that pass: the clock slew at the top level's registers is
+137.8 ps against the clocks check's 150 ps, on a leaf clock net that routes
+round congested gcells in the spine (`runs/port_fixes.rst`), the crossing
+bus's output ports have +0.012 ns in flat timing, and top-level hold has
++0.072 ns. The placed cell count is 75% above the requirement's "about
+86,000": the synthesized logic, buffers and ties aside, is 93,378 cells (9%
+over), and the layout added the rest, repair buffers first (30,722, half of
+them at the top level, whose spine and crossing bus need setup rebuffering
+and long-wire repeaters), then tie cells, clock tree cells and hold cells
+(`runs/placed_cells_by_class.rst` has the classes of the release layout).
+The top-level GDS still holds the shapes of 16 via cells twice, because the
+partition's GDS defines via cells of the same names and layout, and the merge
+adds them up. The duplicates change no geometry, and the fix is not yet made.
+The layout runs are in `runs/README.rst`.
 
 RTL freeze: the RTL was frozen as of commit 58123e6, and the outline with it
-(see the specification, section Sizes and margins). Four changes followed, each
-for a failing check or report. Commit 7537943 arms the partition's assertions only
+(see the specification, section Sizes and margins). Six changes followed, each
+for a failing check, report or case. Commit 7537943 arms the partition's assertions only
 after a reset, because they fired in the netlist runs from a random start. Commit
 713f298 gives every partition its own request and grant registers, and commit
 53b786b its own fill register, because flat timing missed the partitions' input
 budget. Commit 84c5432 registers the OR of the byte enables beside the dispatch
 logic, for the top level's worst setup path, and adds a ninth top-level scan chain.
+Commits f2d5797 and a720593 mend faults that legal input showed at the ports:
+a new FLUSH_DELAY waited for the old tick period, a grant in the first cycle
+of a reset moved a candidate that was never offered into the port fields, a
+fill read from a wrong row merged its clean words as good data, a poison
+burst or drain after a reset took the folding setting that reset sets, and a
+reset of the block dropped transfers of the crossing bus, whose stages are
+now outside the block's reset (`runs/port_fixes.rst`).
 
 ## Building and testing
 
@@ -117,7 +123,7 @@ Other targets:
 | `make handoff` | after `make signoff`, the views for chip integration in `build/handoff/`: the assembled GDS, both levels' LEF, Liberty at three corners, netlists, SPEF and stand-alone SDC, the flat timing reports and a manifest with checksums; the GDS is checked first, with every cell of the kit's cell and SRAM GDS equal to the kit's layout |
 | `make gds-library-fails` | the GDS check and the partition's GDS for the top level's merge on a block with one of the kit's cells doubled, where both must fail |
 | `make cell-classes` | after `make signoff`, each level's placed cells, area and power by class, in `build/cell_classes/` |
-| `make drc-extra-rules` | the sign-off command's DRC item with the kit's extra rules at both levels; the top level's runs with one job and needs the machine to itself |
+| `make drc-extra-rules` | the sign-off command's DRC item with the kit's extra rules at both levels; the top level's runs with one job, 1 h 30 min |
 | `make drc-kit-deep-markab` | the kit's own DRC script on the top level's GDS in its hierarchical mode, with its extra rules deck beside the forbidden-layer and pin tables (the main rules are sign-off's), and its failing case first; needs the machine to itself |
 | `make drc-kit-deep-sram` | the same script on the kit's SRAM alone and placed twice in a wrapper cell, to tell the macro's own markers from those of the layout around it |
 | `make own-checks` | scan shift through every chain, four-state reset simulation, flat timing across both levels, clock arrival at port registers |
