@@ -149,7 +149,8 @@ $(eval $(call layout_stage,markab,9_final,final.tcl,8_route.odb,flow/markab/func
 
 # GDS of the top level with the partitions', cells' and SRAMs' layouts. The merge adds up the
 # shapes of every file that holds a cell, and the partition's GDS holds the kit's cells and the
-# SRAM too, so the merge reads it with those cells left empty: each cell's layout comes once.
+# SRAM too, so the merge reads it with those cells left empty, and with the partition's own
+# cells, its vias, renamed apart from the top level's: each cell's layout comes once.
 $(TOP)/final/write_buffer_block.gds: $(WB)/final/write_buffer.gds scripts/gds_block.py scripts/check_gds.py
 	mkdir -p $(dir $@)
 	python3 scripts/gds_block.py --library $(CELL_GDS) --library $(SRAM_GDS) --top write_buffer $< $@
@@ -490,6 +491,11 @@ check-handoff-fails: $(TOP)/final/markab.gds
 		$(CHECKS)/handoff/gds_check_doubled.txt
 	grep '^GDS CHECK FAILED: 1 faults' $(CHECKS)/handoff/gds_check_doubled.txt
 	rm $(CHECKS)/handoff/doubled_cell.gds
+	python3 scripts/check_gds.py double --cell VIA_Via3_XY $< $(CHECKS)/handoff/doubled_via.gds
+	python3 scripts/check_gds.py check $(GDS_CHECK) $(CHECKS)/handoff/doubled_via.gds \
+		> $(CHECKS)/handoff/gds_check_via.txt; test $$? -eq 1
+	grep '^FAIL VIA_Via3_XY holds 1 shape twice on layer' $(CHECKS)/handoff/gds_check_via.txt
+	rm $(CHECKS)/handoff/doubled_via.gds
 
 # CONTINUOUS INTEGRATION
 ci-layout: place-write_buffer check-floorplan check-floorplan-fails equiv-write_buffer early-write_buffer early-markab

@@ -111,6 +111,34 @@ def check(arguments):
                 same += 1
         print(f"{path}: {same} cells equal to the library's")
 
+    # SHAPES TWICE
+    # A cell that no library defines, such as a via of either level, must not hold one shape
+    # twice on a layer, which a merge of two files that both define the cell leaves behind.
+    # The top and the named cells are left out, because their own shapes are too many to list.
+    named = {entry.split("=")[0] for entry in arguments.cell} | {arguments.top}
+    kit = [read(path) for path in arguments.library]
+    doubled = 0
+    for cell in layout.each_cell():
+        if cell.name in named or counts.get(cell.cell_index(), 0) == 0:
+            continue
+        if any(library.cell(cell.name) is not None for library in kit):
+            continue
+        for layer in layout.layer_indexes():
+            seen = set()
+            twice = 0
+            for shape in cell.shapes(layer).each():
+                key = str(shape)
+                if key in seen:
+                    twice += 1
+                seen.add(key)
+            if twice:
+                info = layout.get_info(layer)
+                noun = "shape" if twice == 1 else "shapes"
+                faults.append(f"{cell.name} holds {twice} {noun} twice on layer {info.layer}/{info.datatype}")
+                doubled += 1
+                break
+    print(f"cells outside the libraries with a shape twice: {doubled}")
+
     # EMPTY CELLS
     allowed = re.compile(arguments.allow_empty) if arguments.allow_empty else None
     for cell in layout.each_cell():

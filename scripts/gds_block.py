@@ -2,7 +2,9 @@
 """Writes a partition's GDS for the top level's merge: every cell that one of the libraries
 (the kit's cells, the SRAM) defines is left as an empty structure, so that the merge, which
 adds the shapes of all files that hold a cell, takes that cell's layout from the library only.
-Fails if such a cell differs from the library's, so that no layout of the partition is lost."""
+Every other cell below the top, such as the partition's vias, takes the top cell's name as a
+prefix, so that no cell of the top level's own layout shares its name and adds to its shapes.
+Fails if a library cell differs from the library's, so that no layout of the partition is lost."""
 import argparse
 import sys
 
@@ -41,17 +43,22 @@ def main():
         print(f"FAIL {fault}")
     if faults:
         return 1
+    renamed = 0
     for cell in list(layout.each_cell()):
         if any(library.cell(cell.name) is not None for _, library in libraries):
             if cell.cell_index() == top.cell_index():
                 print(f"FAIL {arguments.top} is a library cell")
                 return 1
             cell.clear()
+        elif cell.cell_index() != top.cell_index():
+            cell.name = f"{arguments.top}_{cell.name}"
+            renamed += 1
     options = db.SaveLayoutOptions()
     options.select_cell(top.cell_index())
     layout.write(arguments.out, options)
     for path in arguments.library:
         print(f"{path}: {emptied.get(path, 0)} cells left empty")
+    print(f"{renamed} cells of {arguments.top} renamed with its name as a prefix")
     return 0
 
 
