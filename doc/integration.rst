@@ -13,7 +13,7 @@ The ports and their behaviour are specified in the interface note (Markab-ECC
 interface), and the floorplan and its derivation in the specification
 (Markab-ECC specification, sections Floorplan and Sizes and margins). The
 figures below come from the top level's layout run 13 with the partition's
-layout run 11, which it contains, built from commit d94d801. A clean ``make
+layout run 11, which it contains, built from commit 720251f. A clean ``make
 signoff`` of that commit (the sign-off run) signed off both levels and ran
 the project's own checks on that layout, and ``make handoff`` then gathered
 its views. Release 1.0 was built from the earlier layout, top-level run 12
@@ -448,11 +448,12 @@ What the block does not provide
   the partitions as black boxes at their pins and edge, with each partition
   checked in its own sign-off. The kit's own DRC script, which reads the
   SRAMs' layout, has not run on this GDS.
-* The top level's GDS holds the shapes of 16 via cells twice, because the
-  partition's GDS has via cells of the same names and layout as the top
-  level's, and the merge adds them up. The duplicate shapes fall on each
-  other and change no geometry, but a chip flow that counts shapes will see
-  them twice.
+* The GDS of commit d94d801 held the shapes of 16 via cells twice, because
+  the partition's GDS has via cells of the same names and layout as the top
+  level's, and the merge adds them up. The merge now renames the partition's
+  own cells, and the hand-off's GDS check fails on any cell outside the
+  libraries that holds a shape twice. The extra DRC rules ran on the GDS of
+  d94d801, whose every layer equals the present GDS's.
 * Release 1.0's top-level GDS held every shape of the kit's standard cells
   and of the SRAM's cells twice, because its merge read them directly and
   again inside the partition's GDS. Do not merge that GDS into the chip.

@@ -80,7 +80,9 @@ Partition run 11 and top-level run 13 took the fixes at the ports
 (``port_fixes.rst``). A build of the fixed RTL was judged first by partial
 sign-off runs, and one ``make signoff`` from a clean checkout of commit
 d94d801 then rebuilt both levels and reproduced its final DEF and GDS byte
-for byte. The whole sign-off of both levels ran on that build.
+for byte. The whole sign-off of both levels ran on that build, and again on
+a clean checkout of commit 720251f, whose GDS merge no longer doubles the
+partition's via cells and whose DEF of both levels is the same.
 
 Records
 -------

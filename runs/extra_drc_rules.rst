@@ -165,13 +165,16 @@ partition passed the same rules on its own GDS. The command leaves markers
 inside a black box out of its count, so its verdict has no marker.
 
 While these markers were read, one more fault of the merge showed. The top
-level's GDS holds the shapes of 16 via cells (``VIA_Via3_XY`` and others)
+level's GDS held the shapes of 16 via cells (``VIA_Via3_XY`` and others)
 twice, because the partition's GDS defines via cells of the same names as
 the top level's, with the same layout, and the merge adds them up. The
-duplicate shapes fall on each other, so no rule sees them, and the GDS check
-compares only the kit's cells. The fix, not yet made, is to give the
-partition's via cells names of their own in the copy that
-``scripts/gds_block.py`` writes for the top level's merge.
+duplicate shapes fall on each other, so no rule saw them, and the GDS check
+compared only the kit's cells. Commit 720251f gives the partition's via cells
+names of their own in the copy that ``scripts/gds_block.py`` writes for the
+merge, and the GDS check fails on a cell outside the libraries that holds a
+shape twice (``port_fixes.rst``). The new GDS (SHA-256 411387844bd15bfb)
+equals the one of this run on all 40 layers after flattening, and the whole
+sign-off passed on it. The extra rules have not run on it.
 
 The kit's script in deep mode
 -----------------------------

@@ -6,7 +6,9 @@ each broke a rule of the interface note or the specification. The RTL
 changes are commits f2d5797 and a720593, the testbench checks commits
 086633e, 1f14475 and d94d801. Both levels were then laid out again (partition
 layout run 11, top-level layout run 13) and signed off in one ``make
-signoff`` from a clean checkout of commit d94d801.
+signoff`` from a clean checkout of commit d94d801, and once more from one of
+commit 720251f, after a fix of the GDS merge that the kit's extra DRC rules
+brought to light (section The GDS merge's via cells).
 
 Causes and fixes
 ----------------
@@ -172,13 +174,45 @@ clock nets' non-default rule on 285 nets to ease congestion (``GRT-0273``).
 We have not changed the flow for it: the check passes, and a fix belongs
 with the spine's congestion, which the congestion record describes.
 
+The GDS merge's via cells
+-------------------------
+
+While the extra rules' markers were read (``extra_drc_rules.rst``), the
+top-level GDS was found to hold the shapes of 16 via cells twice. The
+partition's GDS defines via cells with the names and layout of the top
+level's own, and the merge adds up the shapes of every file that holds a
+cell. Commit 720251f renames every cell below the partition's top that no
+library defines, in the copy of the partition's GDS that the merge reads, and
+the hand-off's GDS check now fails on any cell outside the libraries that
+holds a shape twice on a layer. On the GDS of commit d94d801 it fails::
+
+   FAIL VIA_Via3_XY holds 1 shape twice on layer 50/0
+   GDS CHECK FAILED: 16 faults in .../markab.gds
+
+``make check-handoff-fails`` doubles ``VIA_Via3_XY`` in a copy of the GDS and
+requires the same fault. The new top-level GDS (SHA-256 411387844bd15bfb)
+equals the old one on all 40 layers after flattening (the XOR of each layer
+is empty). A second ``make signoff`` from a clean checkout of commit
+720251f, this time without ``--record``, took 21 min 53 s and reproduced
+both levels' final DEF and the partition's GDS byte for byte::
+
+   SIGNOFF PASS write_buffer: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS markab: 31 passed; not applicable: frozen, rebuilt, faults
+
+Its record check passed against the figures of the first run, every one of
+which it repeated. The project's own checks and both floorplan checks passed
+as before, and ``make handoff`` on its build passed the GDS check with no
+cell holding a shape twice. The README and the integration notes give this
+run.
+
 Not run
 -------
 
 * No release was built from this layout. ``make handoff`` ran on the build,
   and its GDS check passed.
 
-The kit's extra DRC rules ran after the sign-off on the same GDS, by the
-sign-off command, and passed at both levels (862 rules, no marker): the
-partition in 36 minutes, and for the first time the top level, in 1 h 30
-min with one job at up to 7.5 GiB (``extra_drc_rules.rst``).
+The kit's extra DRC rules ran after the first sign-off run on the same
+GDS, by the sign-off command, and passed at both levels (862 rules, no
+marker): the partition in 36 minutes, and for the first time the top level,
+in 1 h 30 min with one job at up to 7.5 GiB (``extra_drc_rules.rst``). They
+did not run again on the GDS of commit 720251f, whose geometry is the same.

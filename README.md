@@ -27,7 +27,7 @@ out and signed off again (below), and no release has been built from it yet.
 ## Targets and results
 
 All results are from the sign-off run, one `make signoff` from a clean checkout of
-commit d94d801 (top-level layout run 13 with partition layout run 11, `runs/port_fixes.rst`),
+commit 720251f (top-level layout run 13 with partition layout run 11, `runs/port_fixes.rst`),
 unless the source says otherwise.
 
 | Target | Limit | Result | Source |
@@ -36,8 +36,8 @@ unless the source says otherwise.
 | Read throughput | at least 2.13 GB/s | 2.1333 GB/s | bench run test=workload |
 | Write grant to first DFI write beat | at most 8 cycles | 7 cycles | bench run test=workload |
 | Crossing bus latency | exactly 2 cycles | 2 (min and max) | bench run test=workload |
-| Sign-off, partition | SIGNOFF PASS | PASS, 29 checks, figures recorded | sign-off run |
-| Sign-off, top level | SIGNOFF PASS | PASS, 30 checks, figures recorded | sign-off run |
+| Sign-off, partition | SIGNOFF PASS | PASS, 30 checks | sign-off run |
+| Sign-off, top level | SIGNOFF PASS | PASS, 31 checks | sign-off run |
 | Setup, slow corner, 7.5 ns, 5% OCV | slack at least 0 | partition +1.436 ns, top +0.192 ns (partition by its views) | sign-off run |
 | Hold, fast corner | slack at least 0 | partition +0.124 ns, top +0.072 ns | sign-off run |
 | Flat timing, both levels, slow and fast, both modes | slack at least 0 | setup +0.236 ns, hold +0.100 ns, between registers; top ports, reported only: setup +0.012 ns on `link_out_data[111]`, counted from the register nearest the mean of all registers, where sign-off counts from the top level's registers alone and reads at least +0.192 ns, and hold +0.058 ns | flat timing check, sign-off run |
@@ -53,18 +53,19 @@ unless the source says otherwise.
 | Placed cells, whole design | about 86,000 | 150,684 placed (top 46,220, partition 26,116 each): 91,533 synthesized logic, scan flip-flops and clock gates, 30,722 repair buffers, 8,858 ties, 8,666 clock tree cells, 6,062 hold cells, 2,602 port buffers, 2,241 antenna diodes | `make cell-classes`, sign-off run; the classes of the release layout and their causes are in `runs/placed_cells_by_class.rst` |
 | Mutants caught, top and partition | 26 of 30, 14 of 20 | 30 of 30 and 20 of 20; 27 of 30 and 20 of 20 | sign-off run |
 | Coverage, top and partition | 90% | 99.882% lines, 99.429% branches; 100% and 100% | sign-off run |
-| DRC, the kit's main and extra rules | no marker | main rules (590) and extra rules (862) clean at both levels | sign-off run; `make drc-extra-rules` on its GDS (`runs/extra_drc_rules.rst`) |
+| DRC, the kit's main and extra rules | no marker | main rules (590) and extra rules (862) clean at both levels | sign-off run; `make drc-extra-rules` on the GDS of commit d94d801, whose every layer equals the sign-off run's (`runs/extra_drc_rules.rst`) |
 
 Both levels passed their whole sign-off in one run from a clean checkout of
-commit d94d801, and the project's own checks (scan shift through all 33
+commit 720251f, and the project's own checks (scan shift through all 33
 chains, four-state reset, flat timing across both levels at both corners in
 both modes with the partition budgets in all four placements, clock arrival
 at port registers) and both floorplan checks passed, so the design is signed
-off. The run also wrote the figures to `runs/signoff.csv`.
+off. The figures in `runs/signoff.csv` were written by the same run of
+commit d94d801, and the sign-off run repeated every one of them.
 
 The kit's extra DRC rules, which the whole sign-off leaves out on a die of
-over 10,000 cells, ran after it on the same GDS by the sign-off command, and
-passed at both levels with no marker: the partition in 36 minutes and the
+over 10,000 cells, ran after the run of commit d94d801 on its GDS by the
+sign-off command, and passed at both levels with no marker: the partition in 36 minutes and the
 top level in 1 h 30 min with one job (`runs/extra_drc_rules.rst`). This is
 the first result of the extra rules at the top level. On release 1.0's GDS,
 which held the kit's cells twice, the command ran out of memory, and on the
@@ -81,9 +82,6 @@ over), and the layout added the rest, repair buffers first (30,722, half of
 them at the top level, whose spine and crossing bus need setup rebuffering
 and long-wire repeaters), then tie cells, clock tree cells and hold cells
 (`runs/placed_cells_by_class.rst` has the classes of the release layout).
-The top-level GDS still holds the shapes of 16 via cells twice, because the
-partition's GDS defines via cells of the same names and layout, and the merge
-adds them up. The duplicates change no geometry, and the fix is not yet made.
 The layout runs are in `runs/README.rst`.
 
 RTL freeze: the RTL was frozen as of commit 58123e6, and the outline with it
@@ -100,7 +98,8 @@ of a reset moved a candidate that was never offered into the port fields, a
 fill read from a wrong row merged its clean words as good data, a poison
 burst or drain after a reset took the folding setting that reset sets, and a
 reset of the block dropped transfers of the crossing bus, whose stages are
-now outside the block's reset (`runs/port_fixes.rst`).
+now outside the block's reset (`runs/port_fixes.rst`). Commit 720251f then
+changed only the GDS merge, which had held the shapes of 16 via cells twice.
 
 ## Building and testing
 
