@@ -466,7 +466,10 @@ cycle in which it is low and R the first cycle in which it is high again.
   ``sch_wr_row``, ``sch_wr_col``) or the read port (``sch_rd_rank``,
   ``sch_rd_bank``, ``sch_rd_row``, ``sch_rd_col``), so they keep the values
   shown before the reset. DFI read data and grants for work issued before the
-  reset are discarded or ignored as in the sections above.
+  reset are discarded or ignored as in the sections above. This includes the
+  second DFI cycle of a burst whose first cycle came before the reset. The
+  data of a command issued after the reset starts with words 0 and 1, as
+  usual.
 * A write granted in cycle E-1 or earlier still drives its burst with its data
   in G+7 and G+8. A write grant in cycle E or E+1 drives a burst in G+7 and
   G+8 whose data is not specified. Its check bits are formed with the folding

@@ -90,6 +90,9 @@ Records
 - ``port_fixes.rst``: six faults at the ports and their fixes, the
   testbench checks that show them, and the layout and sign-off of runs 11
   and 13.
+- ``reset_split_burst.rst``: the testbench case for a burst whose two DFI
+  cycles are split by a reset, and its failure with the decoder's half
+  register kept through the reset.
 - ``release_1_0.rst``: the closing run, one ``make signoff`` from a clean
   checkout with the release bars, and the hand-off views of release 1.0.
 - ``flow_signoff_correlation.rst``: why the flow read timing better than

@@ -4006,6 +4006,51 @@ module markab_tb;
     wait_responses();
   endtask
 
+  // The PHY returns the first DFI cycle of a burst and holds the second back through a one-cycle
+  // reset that starts while the DFI port register holds the first cycle. The second cycle comes
+  // after the reset, when no command waits for it. The first DFI cycle after the reset must then
+  // be taken as words 0 and 1 of the next burst: every read after the reset returns its burst's
+  // data with status 00.
+  task automatic read_split_by_reset();
+    logic [24:0] bursts[$];
+    logic [24:0] burst;
+    int          start;
+    int          reset_cycle;
+    for (int i = 0; i < 4; i++)
+      read_burst(random_burst(-1));
+    wait_sent();
+    start = cycle;
+    while (phy_driven != PHY_HALF0) begin
+      if (cycle - start > 400) begin
+        fail("bench: no DFI read data before the reset");
+        return;
+      end
+      step();
+    end
+
+    // The first cycle is now on the DFI port, and rst_n falls one cycle later, while the port
+    // register holds it.
+    phy_hold = 1;
+    step();
+    reset_cycle = cycle;
+    apply_reset(1);
+    step(4);
+    phy_hold = 0;
+    wait_counting(2000);
+    if (phy_second_owed)
+      fail($sformatf("bench: the second DFI cycle held through the reset in cycle %0d was not sent", reset_cycle));
+    for (int i = 0; i < 8; i++) begin
+      burst = random_burst(i);
+      bursts.push_back(burst);
+      write_burst(burst, random256());
+    end
+    foreach (bursts[i])
+      read_expect(bursts[i], STATUS_CLEAN);
+    wait_drained();
+    step(40);
+    check_counters();
+  endtask
+
   task automatic run_reset();
     logic [24:0] earlier[$];
     logic [24:0] later[$];
@@ -4131,6 +4176,9 @@ module markab_tb;
     // The read port through a one-cycle reset
     read_port_through_reset(0);
     read_port_through_reset(1);
+
+    // A burst's two DFI cycles split by a one-cycle reset
+    read_split_by_reset();
   endtask
 
   // LINK
