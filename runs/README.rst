@@ -82,7 +82,9 @@ sign-off runs, and one ``make signoff`` from a clean checkout of commit
 d94d801 then rebuilt both levels and reproduced its final DEF and GDS byte
 for byte. The whole sign-off of both levels ran on that build, and again on
 a clean checkout of commit 720251f, whose GDS merge no longer doubles the
-partition's via cells and whose DEF of both levels is the same.
+partition's via cells and whose DEF of both levels is the same. A third
+clean run, of commit ec6d649 with one more testbench case, rebuilt the same
+GDS and passed (``reset_split_burst.rst``).
 
 Records
 -------

@@ -40,5 +40,16 @@ mutants) at both levels passed with the new case: mutants 100% and 100% at
 the top level, 90% and 100% at the partition, with the three known partition
 survivors. All twelve bench runs pass and took 17.6 s of processor time.
 
-Not run for this change: the netlist runs and the other sign-off checks,
-because the RTL and the layout are unchanged.
+One ``make signoff THREADS=8 SIGNOFF_JOBS=13`` from a clean checkout of
+commit ec6d649, which holds the new case, then took 24 min 16 s. It gave
+SIGNOFF PASS at both levels (30 and 31 checks, the record check included),
+with the netlist runs 24 of 24 at both levels, and the project's own checks
+and both floorplan checks passed. It rebuilt the GDS of both levels byte for
+byte as the run of commit 720251f (top level 411387844bd15bfb, partition
+b1a31bb23441581d, SHA-256), and its slack, coverage and mutant figures equal
+that run's.
+
+.. code-block:: text
+
+   SIGNOFF PASS write_buffer: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS markab: 31 passed; not applicable: frozen, rebuilt, faults

@@ -27,8 +27,9 @@ out and signed off again (below), and no release has been built from it yet.
 ## Targets and results
 
 All results are from the sign-off run, one `make signoff` from a clean checkout of
-commit 720251f (top-level layout run 13 with partition layout run 11, `runs/port_fixes.rst`),
-unless the source says otherwise.
+commit ec6d649 (top-level layout run 13 with partition layout run 11, `runs/port_fixes.rst`),
+unless the source says otherwise. That run rebuilt the GDS of both levels byte for byte as
+the earlier run of commit 720251f, and repeated each of its figures below.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
@@ -56,7 +57,7 @@ unless the source says otherwise.
 | DRC, the kit's main and extra rules | no marker | main rules (590) and extra rules (862) clean at both levels | sign-off run; `make drc-extra-rules` on the GDS of commit d94d801, whose every layer equals the sign-off run's (`runs/extra_drc_rules.rst`) |
 
 Both levels passed their whole sign-off in one run from a clean checkout of
-commit 720251f, and the project's own checks (scan shift through all 33
+commit ec6d649 (24 min 16 s), and the project's own checks (scan shift through all 33
 chains, four-state reset, flat timing across both levels at both corners in
 both modes with the partition budgets in all four placements, clock arrival
 at port registers) and both floorplan checks passed, so the design is signed
